@@ -751,3 +751,25 @@ waits until the confirmation falls. The other side clears its toggle while it
 confirms. Neither side runs an access until both handshakes are complete, so
 a reset of any length on either side leaves both toggles at zero and no
 access is performed or repeated.
+
+Clock-domain FIFOs
+==================
+
+Both FIFOs hold 16 words in flops, with Gray pointers through two-flop
+``sync_cell`` synchronizers. With zero-delay flops, as in RTL simulation, and
+with no stall:
+
+* a word written into ``rx_fifo`` at ``rx_clk`` edge w is presented to
+  ``front_end`` at the third ``core_clk`` edge strictly after w (edge 0 of the
+  pipeline table);
+* a word written into ``tx_fifo`` at ``core_clk`` edge c is launched on
+  ``tx_data`` at the third ``tx_clk`` edge strictly after c, and the TX PHY
+  captures it at the next ``tx_clk`` edge.
+
+The write side of ``rx_fifo`` raises ``rx_pause`` while it counts nine or more
+entries in use. At the full rate it sees at most seven in use, since it learns
+of a read only after the pointer round trip of about three core and three rx
+cycles. After ``rx_pause`` rises it has room for seven more words: one in the
+pause register, one while the PHY samples it, four that the PHY may still
+deliver, and one in hand. A word that arrives while all 16 entries are in use
+is dropped and counted in ``RX_DROPS``.
