@@ -1,6 +1,6 @@
-=====================================
+=========================================
 LAB implementation plan and specification
-=====================================
+=========================================
 
 LAB is the Interlaken Look-Aside memory bridge of a serial-attached
 table-memory chip. Commands arrive as 256-bit words from a receive PHY on the
@@ -11,8 +11,8 @@ edge. The kit is ASAP7, the core clock is 900 MHz, and the sustained rate is
 one command per PHY word cycle (875 million commands per second).
 
 This document fixes the data formats, the units and their ports, the pipeline
-and the protocols between units. The port and register view seen by a user of
-the block is in ``interface.rst``.
+and the protocols between units, and derives the main sizes and margins. The
+port and register view seen by a user of the block is in *LAB interface*.
 
 Names
 =====
@@ -37,74 +37,12 @@ Names
    * - sizing parameter
      - ``HAZARD_ENTRIES`` of ``front_end`` (32 to 64)
 
-Command and response words
-==========================
+Words, registers and top ports
+==============================
 
-A word unit of memory is 16 bytes. Addresses are word addresses.
-
-Command word (one PHY word, bit 255 first on the link):
-
-.. list-table::
-   :header-rows: 1
-
-   * - bits
-     - field
-   * - 255:252
-     - opcode: 4'h1 read, 4'h2 write; other values are invalid
-   * - 251:240
-     - tag
-   * - 239:208
-     - word address
-   * - 207:192
-     - byte enables (bit i enables byte i of the data, byte 0 is data[7:0])
-   * - 191:64
-     - write data
-   * - 63:24
-     - reserved, sent as zero, ignored on receipt
-   * - 23:0
-     - CRC-24 of bits 255:24
-
-A write whose byte enables are all set is a full write, any other write is a
-partial write. A write with no byte enable set is a partial write that
-changes no byte. The byte enables and data of a read are ignored.
-
-Response word:
-
-.. list-table::
-   :header-rows: 1
-
-   * - bits
-     - field
-   * - 255:252
-     - opcode: 4'h1 read response, 4'h2 write response, 4'hF error response
-   * - 251:240
-     - tag of the command
-   * - 239:232
-     - status: 8'h00 good, 8'h01 CRC error, 8'h02 invalid opcode, 8'h03 external memory error
-   * - 231:192
-     - zero
-   * - 191:64
-     - read data (zero in write and error responses)
-   * - 63:24
-     - zero
-   * - 23:0
-     - CRC-24 of bits 255:24
-
-CRC-24 uses the polynomial 0x328B63 (x^24 + x^21 + x^20 + x^17 + x^15 + x^11
-+ x^9 + x^8 + x^6 + x^5 + x + 1), an initial value of 0xFFFFFF, no reflection
-and no final inversion. Bits are shifted in from bit 255 down to bit 24. A
-command with a bad CRC is not executed. Its response is an error response
-with status 8'h01 and the received tag (bits 251:240 as received). A command
-with a good CRC and an invalid opcode gets an error response with status
-8'h02 and is not executed. Both are counted in ``CMD_ERRORS``.
-
-Address map
-===========
-
-A command address ``A`` is on-die when ``A[31:11]`` equals
-``WINDOW_BASE[31:11]``. The on-die window is 2,048 words (32 KB). An on-die
-address selects bank ``A[1:0]`` and row ``A[10:2]`` of that bank. Every other
-address is external and goes to the DRAM controller unchanged.
+The command and response words, the CRC-24, the address map, the top-level
+ports, the PHY pins, the registers and the behaviour of each port under
+reset are specified in *LAB interface*. This document uses its names.
 
 Clocks and resets
 =================
@@ -116,8 +54,9 @@ not scanned). All other logic uses synchronous resets from that output. In
 inactive.
 
 A domain that keeps running while another domain is reset sees the foreign
-reset through an ordinary two-flop ``sync_cell`` (both edges synchronized),
-and uses that level as a synchronous flush. The asynchronous output of a
+reset only as the other side's flush level (see Resets of one domain),
+through an ordinary two-flop ``sync_cell``, and uses that level as a
+synchronous flush. The asynchronous output of a
 ``reset_sync`` is used only to force the handshake outputs ``mem_req_valid``,
 ``mem_rsp_ready`` and ``reg_ack`` low at once.
 
@@ -195,7 +134,11 @@ presents a command (edge 0) and hold for a read that meets no contention.
 The bound of 16 core cycles therefore holds with one cycle in hand. A bank at
 tap 0 takes its request a cycle earlier and returns it through one more
 return tap than a bank at tap 1, so every bank and the forwarded path meet the
-return bus in the same slot.
+return bus in the same slot. A forwarded read reads the write buffer at edge 4
+and is carried in ``front_end`` to the head, which it leaves at edge 10 to
+meet return tap 0 at edge 11, as a read from a bank at tap 0 does. The
+testbench reads the latency from the PHY pins and may count one cycle more
+when a ``tx_clk`` edge maps to two ``core_clk`` edges, so 16 is its limit.
 
 Return slots
 ------------
@@ -223,15 +166,54 @@ completion from its return buffer into it; a read that is on time passes its
 return buffer in the same cycle. External read data is written into the
 reorder buffer in any slot that arrives there empty, and slots owned by
 "external" are never filled by a bank, so each external read has one slot of
-its own. The ownership is known to each bank three cycles before the slot
-reaches its tap, through the request bus, and never depends on a valid bit
-seen on the return bus. Two banks can therefore never fill one slot, and a
-late completion never needs a slot that is already used.
+its own. The ownership reaches each bank with the request bus, three cycles
+before the bank's return output register must hold the completion, and never
+depends on a valid bit seen on the return bus. Two banks can therefore never
+fill one slot, even the two banks that share a tap, and a late completion
+never needs a slot that is already used.
 
 The spine decodes the request bus at each tap: a bank sees ``req_valid`` only
 for commands addressed to it and ``slot_mine`` when it owns the slot of that
 cycle. The bank delays ``slot_mine`` by three cycles, to its return output
-register.
+register. The slot of issue edge I then moves as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - request side
+     - return side
+   * - I
+     - dispatch fixes the owner; a forwarded read reads its write buffer slot
+     -
+   * - I+1
+     - ``front_end`` output register drives ``req_owner``
+     -
+   * - I+2
+     - request tap 0 decodes ``slot_mine`` for banks 0 and 2
+     -
+   * - I+3
+     - request tap 1 decodes ``slot_mine`` for banks 1 and 3; the bank input
+       register at tap 0 takes ``slot_mine``
+     -
+   * - I+4
+     - the bank input register at tap 1 takes ``slot_mine``
+     -
+   * - I+6
+     -
+     - return output register of the owner at tap 0, or ``fwd_valid`` and
+       ``fwd_data`` at the head
+   * - I+7
+     -
+     - return tap 0 takes the slot; return output register of the owner at
+       tap 1
+   * - I+8
+     -
+     - return tap 1 takes the slot
+   * - I+9
+     -
+     - the reorder buffer writes the slot's data, or external data if the
+       slot is empty
 
 Flow control
 ------------
@@ -427,106 +409,9 @@ and two response entries, and its ``mem_rsp_ready`` is a register.
 Top level
 =========
 
-Top ports
----------
-
-.. list-table::
-   :header-rows: 1
-
-   * - port
-     - dir
-     - width
-     - clock
-     - edge
-   * - ``rx_clk``, ``rx_rst_n``
-     - in
-     - 1
-     - 
-     - west
-   * - ``tx_clk``, ``tx_rst_n``
-     - in
-     - 1
-     - 
-     - east
-   * - ``core_clk``, ``core_rst_n``, ``mgmt_clk``, ``mgmt_rst_n``
-     - in
-     - 1
-     - 
-     - south
-   * - ``mem_req_valid``, ``mem_req_write``, ``mem_req_addr``,
-       ``mem_req_be``, ``mem_req_wdata``, ``mem_req_id``
-     - out
-     - 1, 1, 32, 16, 128, 7
-     - ``core_clk``
-     - north
-   * - ``mem_req_ready``
-     - in
-     - 1
-     - ``core_clk``
-     - north
-   * - ``mem_rsp_valid``, ``mem_rsp_id``, ``mem_rsp_rdata``, ``mem_rsp_error``
-     - in
-     - 1, 7, 128, 1
-     - ``core_clk``
-     - north
-   * - ``mem_rsp_ready``
-     - out
-     - 1
-     - ``core_clk``
-     - north
-   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
-     - in
-     - 1, 1, 8, 32
-     - ``mgmt_clk``
-     - south
-   * - ``reg_ack``, ``reg_rdata``, ``reg_error``
-     - out
-     - 1, 32, 1
-     - ``mgmt_clk``
-     - south
-   * - ``scan_en``, ``test_mode``
-     - in
-     - 1
-     - 
-     - south
-   * - ``scan_in``, ``scan_out``
-     - in, out
-     - 9
-     - shift
-     - south
-
-The PHY macros are instances inside the top. Their lanes and analog supply
+The top-level ports and the PHY pins are listed in *LAB interface*. The
+PHY macros are instances inside the top, and their lanes and analog supply
 are outside this block.
-
-.. list-table::
-   :header-rows: 1
-
-   * - macro pin
-     - dir
-     - width
-     - meaning
-   * - ``serdes_rx_phy/word_clk``
-     - in
-     - 1
-     - from the ``rx_clk`` tree
-   * - ``serdes_rx_phy/rx_data``, ``rx_valid``
-     - out
-     - 256, 1
-     - launched 150 ps after ``word_clk`` rises, at every corner
-   * - ``serdes_rx_phy/rx_pause``
-     - in
-     - 1
-     - sampled at ``word_clk``; no word is delivered later than four word
-       cycles after the PHY samples it high
-   * - ``serdes_tx_phy/word_clk``
-     - in
-     - 1
-     - from the ``tx_clk`` tree
-   * - ``serdes_tx_phy/tx_data``, ``tx_valid``
-     - in
-     - 256, 1
-     - captured at ``word_clk`` with 90 ps setup and 20 ps hold; a word is
-       taken in every cycle with ``tx_valid`` high
 
 Top units
 ---------
@@ -619,52 +504,6 @@ Every SRAM, clock gate and synchronizer is instantiated through a wrapper:
      - two flops with asynchronous clear, released in the destination clock;
        output forced inactive by ``test_mode``
 
-Registers
-=========
-
-Registers are 32 bits wide, at byte addresses on ``reg_addr[7:0]`` (low two
-bits zero). An access to any other address is acknowledged with
-``reg_error`` high, writes nothing and reads zero.
-
-.. list-table::
-   :header-rows: 1
-
-   * - address
-     - name
-     - access
-     - reset
-     - meaning
-   * - 0x00
-     - ``LAB_ID``
-     - RO
-     - 0x4C41_4201
-     - identification
-   * - 0x04
-     - ``WINDOW_BASE``
-     - RW
-     - 0
-     - bits 31:11 are the on-die window base (word address); bits 10:0 read zero
-   * - 0x08
-     - ``CMD_ERRORS``
-     - RO, write clears
-     - 0
-     - commands answered with status 8'h01 or 8'h02, saturating
-   * - 0x0C
-     - ``RX_DROPS``
-     - RO
-     - 0
-     - bits 15:0: words dropped by ``rx_fifo``, wrapping; cleared by an rx reset
-   * - 0x10
-     - ``RSP_DISCARDS``
-     - RO, write clears
-     - 0
-     - external responses discarded, saturating
-   * - 0x14
-     - ``MEM_ERRORS``
-     - RO, write clears
-     - 0
-     - external responses with ``mem_rsp_error``, saturating
-
 Scan
 ====
 
@@ -705,13 +544,16 @@ the logic behind it is in reset.
    * - ``rx_rst_n``
      - ``rx_fifo`` is emptied on both sides. Words delivered by the RX PHY
        while the rx side or the core side of ``rx_fifo`` is in reset are
-       dropped. ``rx_pause`` is high while the rx side is in reset.
+       dropped. ``rx_pause`` is high from the start of the reset until both
+       sides of ``rx_fifo`` run again.
        ``RX_DROPS`` is cleared. Commands already passed to ``front_end`` are
        executed and answered.
    * - ``core_rst_n``
-     - Every command in flight is lost and no response is sent for it.
-       ``rx_fifo`` and ``tx_fifo`` are emptied on both sides; the rx side
-       drops and counts words until the core side leaves reset.
+     - Every command in flight is lost, except that responses already in
+       ``tx_fifo`` may leave before its tx side sees the reset.
+       ``rx_fifo`` and ``tx_fifo`` are emptied on both sides. The rx side
+       raises ``rx_pause`` and drops and counts words until both sides of
+       ``rx_fifo`` run again.
        ``mem_req_valid`` and ``mem_rsp_ready`` fall as soon as the reset is
        asserted. The DRAM controller is reset with ``core_rst_n``. A
        register access in progress ends with ``reg_ack`` and ``reg_error``;
@@ -728,10 +570,18 @@ the logic behind it is in reset.
        performed. Both toggles of the register port are cleared before the
        next access.
 
-The core side of ``tx_fifo`` and ``rx_fifo`` sees a foreign reset only as a
-synchronized level, so a reset edge near a ``core_clk`` edge cannot load part
-of a pointer. The running side stops first and clears its pointers one cycle
-later.
+Each side of a FIFO holds a flush level from its own reset until eight
+cycles of its own clock after the reset ends (``domain_flush``). The other
+side's clock is within 3% of the same rate, so it always sees that level
+through its ``sync_cell``, however short the reset was. The running side stops
+as soon as it sees the level and clears its pointers one cycle later. The
+reset side clears its own pointers from the fifth cycle of the stretch, when
+the other side has stopped reading them. Neither side moves a word while
+either level is seen, so a reset edge near a clock edge cannot load part of a
+pointer. ``rx_pause`` stays high, and ``tx_valid`` low, until both sides of
+their FIFO run again. The register port cannot use a stretch, because
+``mgmt_clk`` is nine times slower than ``core_clk``, and uses the handshake
+below.
 
 Register port handshake
 -----------------------
@@ -741,16 +591,17 @@ An access is a four-phase exchange. ``reg_port`` toggles a request toggle in
 through a ``sync_cell``, performs the access, holds the read data and error,
 and toggles its acknowledge toggle. The mgmt side sees that toggle through a
 ``sync_cell`` and pulses ``reg_ack`` for one ``mgmt_clk`` cycle with
-``reg_rdata`` and ``reg_error``. ``reg_req`` is a level: an access starts when
-``reg_req`` is high and no access is in progress, and ``reg_req`` must be low
-for at least one cycle after ``reg_ack`` before the next access.
+``reg_rdata`` and ``reg_error``. The cycle rules of ``reg_req`` and
+``reg_ack`` are given in *LAB interface*.
 
 After a reset of either side, that side holds a reset request level high
 until the other side confirms it through its own level, then drops it and
 waits until the confirmation falls. The other side clears its toggle while it
 confirms. Neither side runs an access until both handshakes are complete, so
 a reset of any length on either side leaves both toggles at zero and no
-access is performed or repeated.
+access is performed or repeated. When the mgmt side sees the core side's
+request while an access is in progress, it ends that access with ``reg_ack``
+and ``reg_error``.
 
 Clock-domain FIFOs
 ==================
@@ -766,10 +617,259 @@ with no stall:
   ``tx_data`` at the third ``tx_clk`` edge strictly after c, and the TX PHY
   captures it at the next ``tx_clk`` edge.
 
+Depth and pause threshold
+-------------------------
+
 The write side of ``rx_fifo`` raises ``rx_pause`` while it counts nine or more
-entries in use. At the full rate it sees at most seven in use, since it learns
-of a read only after the pointer round trip of about three core and three rx
-cycles. After ``rx_pause`` rises it has room for seven more words: one in the
-pause register, one while the PHY samples it, four that the PHY may still
-deliver, and one in hand. A word that arrives while all 16 entries are in use
-is dropped and counted in ``RX_DROPS``.
+entries in use. It learns of a read only after the pointer round trip. A word
+written at ``rx_clk`` edge w is read at the third ``core_clk`` edge after w
+and seen by the write side at the second ``rx_clk`` edge after that, which is
+3 or 4 rx cycles after w with zero-delay flops (2 to 3 core cycles of 1,111 ps
+and 1 to 2 rx cycles of 1,142 ps). At the full rate the write side therefore
+counts at most four entries in use in simulation, which a sweep over the
+phases of the two clocks confirms, and at most six in silicon, where each of
+the two synchronizers may take one more cycle. The threshold of nine is three
+above that, so traffic that is not stalled never raises ``rx_pause``.
+
+Once the count reaches nine, at most six more words arrive: one while
+``rx_pause`` is registered, one while the PHY samples it, and four that the
+PHY may still deliver. The fill then reaches at most 15 of the 16 entries,
+with one in hand. A stall of any length is absorbed without loss, because the
+eight command credits stop ``rx_fifo`` presenting and the pause then holds the
+PHY. A word that arrives while all 16 entries are in use is dropped and
+counted in ``RX_DROPS``.
+
+The core side of ``tx_fifo`` counts at most five entries in use at the full
+rate (seven in silicon), and ``tx_ready`` needs three free, so the reorder
+buffer would stop only at 13 entries in use. The lagging count therefore never
+throttles the rate.
+
+Sizes of the tables and queues
+==============================
+
+An on-die write holds its hazard entry from its issue edge I until
+``front_end`` has registered its bank's free. The bank writes the SRAM at I+4
+(tap 0) or I+5 (tap 1) for a full write, reports it at I+5 or I+6, and the
+entry is clear at I+7 or I+8. At one full write in every core cycle, at most
+eight entries are held by on-die writes. An external write holds its entry
+until ``ext_queue`` passes it to ``mem_slice``, which takes at least three
+cycles and longer while the controller holds ``mem_req_ready`` low. The other
+entries absorb external writes that wait for the controller before a new write
+stalls dispatch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``HAZARD_ENTRIES``
+     - on-die writes at the full rate
+     - external writes that can wait
+   * - 32
+     - 8
+     - 24
+   * - 48 (first synthesis)
+     - 8
+     - 40
+   * - 64
+     - 8
+     - 56
+
+The final value is set from the synthesized cell count of ``front_end`` and
+the utilization of its column. The write buffer has 64 slots at any value,
+since a slot shares its index with its entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - storage
+     - size
+     - held at the full rate
+   * - command queue
+     - 8 credits
+     - about 4, the ``cmd_credit`` loop
+   * - bank occupancy
+     - 16 credits per bank
+     - about 7 for reads to one bank at one per cycle; the rest holds
+       requests behind a read-modify-write
+   * - reorder buffer
+     - 128 entries
+     - about 13 for on-die commands (allocation at edge 4, credit back
+       after edge 15), which leaves about 110 cycles of controller round
+       trip for external reads at one per cycle
+   * - ``mem_slice`` requests
+     - 4 credits
+     - a loop of about five cycles, so external requests run at about 0.8
+       per cycle; the rate of the requirement is for on-die traffic
+
+Timing budgets
+==============
+
+Partition port budgets
+----------------------
+
+Every partition port is registered inside its partition, so each crossing is
+one register-to-register path through top wiring. The 1,111 ps period is
+shared as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - ps
+   * - partition, input port to first register, setup included
+     - 250
+   * - partition, clock pin to output port
+     - 250
+   * - top wiring between the two
+     - 575
+   * - setup uncertainty
+     - 35
+
+Each partition's SDC sets its input and output delays to 861 ps max (1,111
+less its 250 ps) and 0 min, and applies its own 35 ps of setup uncertainty.
+Inside a partition a port path therefore gets 215 ps of logic and wire, and
+the flat path keeps about 70 ps beyond the top's 575 ps. That reserve covers the
+skew between a partition's clock tree and the top's, which no single level
+sees. Where a top register (a spine tap or ``mem_slice``) ends or starts a
+path, the top owns that partition's share too.
+
+With zero min delays, a partition meets hold on its own port paths as if the
+outside added nothing. Every further hold requirement of a crossing is in the
+partition's Liberty view, so the top's hold repair, which runs with those
+views, fixes it in the top wiring.
+
+Top ports and PHY pins
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside (max)
+     - left inside after 35 ps of setup uncertainty
+   * - ``mem_req_*``, ``mem_rsp_*``
+     - ``core_clk``
+     - 500 ps each way
+     - 576 ps, to and from the ``mem_slice`` registers
+   * - ``reg_*``
+     - ``mgmt_clk``
+     - 4 ns each way
+     - 5,965 ps
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock, 100 MHz in ``shift``
+     - 4 ns each way
+     - 5,965 ps
+   * - ``u_rx_phy/rx_data``, ``rx_valid``
+     - ``rx_clk``
+     - 150 ps launch after ``word_clk``
+     - 957 ps to the ``rx_fifo`` write registers
+   * - ``u_tx_phy/tx_data``, ``tx_valid``
+     - ``tx_clk``
+     - 90 ps setup, 20 ps hold at ``word_clk``
+     - 1,017 ps from the ``tx_fifo`` launch registers
+
+Every min input and output delay at the top ports is zero. ``scan_en`` and
+``test_mode`` are constant within each mode. A TX PHY path must also arrive
+at least 28 ps after its ``word_clk`` edge (20 ps hold and 8 ps of hold
+uncertainty) plus the skew from the ``tx_fifo`` registers to the PHY's clock
+pin.
+
+Power
+=====
+
+Static IR drop is limited to 2% of the supply on each rail, from the bump to
+any cell. A cell in a partition sees the drop of the top's grid down to the
+partition's M6 pins plus that of the partition's own grid, and no cell lies in
+two partitions, so the limit is shared as 1.7% for the top and 0.3% for each
+partition. The partition's share is small because the top's M7 straps land on
+every M6 strap of the partition, which leaves the partition only its M5 and M6
+straps and its rails. The top carries the current of every partition, of the
+macros (138 mW, about 1.6 W/mm2 over the die) and of the PHYs (57 mA per rail
+each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid
+   * - partitions
+     - M1 and M2 rails, M5 vertical and M6 horizontal straps, pins on M6;
+       SRAM M4 pins joined by M5 straps over the macros
+   * - top
+     - the same in its own regions, M7 vertical straps over everything
+       (landing on the partitions' M6 pins), M8 horizontal and M9 vertical
+       straps fed at the bump positions of *LAB integration notes*
+   * - PHYs
+     - core supply pins on M8 and M9, joined only by the straps that feed
+       them; nothing else crosses a PHY
+
+The bump positions of each rail are 40 um apart or less, and three of each
+rail lie on the straps over each PHY, so a PHY's 57 mA per rail enters close
+to its pins. The platform gives M8 and M9 no resistance, so the flow sets one
+for them.
+
+Floorplan
+=========
+
+The figures below are those of the first floorplan, from an assumed 0.17 um2
+per placed cell, and are replaced by figures from the first synthesis. The
+``front_end`` column takes its width from the synthesized area at the chosen
+``HAZARD_ENTRIES``, and its utilization is also checked at 32 and 64 entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+     - contents
+   * - RX PHY
+     - 0 to 30
+     - centred, 150 tall
+     - ``u_rx_phy``, 6 um cell keep-out
+   * - RX column
+     - 36 to 48
+     - full height
+     - ``rx_fifo`` write side, ``rx_clk`` tree
+   * - ``front_end``
+     - 48 to 88
+     - full core height
+     - 7,800 um2 at 54%
+   * - bank row north
+     - 92 to 218, 222 to 348
+     - spine top to north strip
+     - ``u_bank0``, ``u_bank1``, R0, pins on the south edge
+   * - spine band
+     - 92 to 348
+     - 20 um at mid-height
+     - taps, about 363 west-to-east signals on half the M4 and M6 tracks
+   * - bank row south
+     - 92 to 218, 222 to 348
+     - south strip to spine
+     - ``u_bank2``, ``u_bank3``, MX, pins on the north edge
+   * - reorder region
+     - 352 to 376
+     - full height
+     - reorder buffer macros in one column with pins west,
+       ``resp_encoder``, ``tx_fifo``, ``mem_rsp_*`` slices
+   * - TX PHY
+     - 382 to 412
+     - centred, 150 tall
+     - ``u_tx_phy``, 6 um cell keep-out
+   * - north and south strips
+     - full width
+     - 6 um each
+     - port buffers, ``mem_slice``, ``reg_port``
+
+The die is about 412 x 212 um. Each bank slice is about 126 x 90 um (11,300
+um2 at 52%, its four SRAMs included), with two SRAMs stacked on its west edge
+(MY) and two on its east edge (R0), logic between them, and its pins on the
+spine edge, requests toward the west end and returns toward the east. The
+SRAMs have their pins on one edge on M4, so they are placed R0 or MY with that
+edge facing the logic and are never rotated. The 16-entry FIFOs raise the
+top's own count to about 17,000 cells, against the estimate of 13,000 in the
+requirements. Plain channels between partitions are 4 um, against a limit of
+12 um. The spine band is wider because it holds the taps' registers and the
+buses. M7 is vertical, so top signals cross a partition only north to south,
+and all west-to-east traffic runs in the spine band. No signal is routed over
+a PHY.

@@ -1,0 +1,205 @@
+=================
+LAB design review
+=================
+
+The plan was reviewed from the requirements and the plan alone, by working
+concrete cases through it. Each finding below was shown with a failing case,
+and the plan was changed before design work began. A second review covered the
+changes to return slots, flow control and resets that the first one caused.
+The tests are runs of the top-level testbench (``+test=NAME``), the Murphi
+models run by ``make model``, and checks of the flow and of sign-off.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-1
+     - With an 8-entry ``rx_fifo``, the write side learns of a read only
+       after the Gray-pointer round trip and sees 5 to 7 entries in use at
+       the full rate. A read held behind a partial write for 8 to 12 cycles
+       then overflows the FIFO, and commands are lost without a response.
+     - high
+     - Both clock-domain FIFOs have 16 entries, the RX PHY stops within four
+       word cycles of sampling ``rx_pause``, and the threshold of nine is
+       derived in the plan.
+     - ``test=stall`` (stall at the full rate, no word dropped);
+       ``test=workload`` (``rx_pause`` never rises)
+   * - DR-2
+     - Bank 0 is busy with a read-modify-write and its read is two cycles
+       late. It takes the empty slot of a read issued to bank 1, bank 1
+       fills the same slot, one completion is lost, and the reorder buffer
+       stops draining.
+     - high
+     - Every return slot has one owner, fixed at dispatch, and only the
+       owner fills it. A late completion waits in its bank's return buffer
+       for a slot that the bank owns.
+     - ``test=slots``
+   * - DR-3
+     - W1 (full, A), W2 (partial, A) and R (read A) arrive on consecutive
+       cycles. R is compared while W2 is being issued, matches W1 as the
+       youngest full write, and returns W1's data without W2's bytes.
+     - high
+     - The compare bypasses from the write being issued, with priority over
+       the table. While a read waits at dispatch nothing else issues, so it
+       keeps watching the one entry that it matched.
+     - pipeline model in ``make model``; ``test=hazards`` with
+       ``tests/cases/read_after_partial``
+   * - DR-4
+     - A full external write W to X is matched by R. The north slice takes W
+       and frees its slot, a new write fills the slot, and R reads the write
+       buffer only when its return slot reaches the head, returning the new
+       data. An on-die write freed by its bank fails the same way.
+     - high
+     - A forwarded read reads the write buffer at its issue edge and carries
+       the data to the head.
+     - pipeline model in ``make model``; ``test=hazards`` with
+       ``tests/cases/external_forward``
+   * - DR-5
+     - With every partition port registered, ``front_end`` learns of a
+       transfer a cycle late and presents the same request again, so the
+       controller takes it twice and the second response can land in a
+       reused reorder entry.
+     - high
+     - Register slices in the north strip drive ``mem_req_*`` and
+       ``mem_rsp_*``, and ``front_end`` sends against credits.
+     - ``test=external`` (random ``mem_req_ready``, every request seen
+       exactly once)
+   * - DR-6
+     - A bank read on the return bus and an external response in the same
+       cycle both need the single write port of the reorder buffer's data
+       macros, which the return bus uses in about 97% of cycles.
+     - high
+     - External data is written only in a slot that arrives empty, and
+       ``mem_rsp_ready`` is a register.
+     - ``test=external`` (bank return and ``mem_rsp_valid`` in one cycle);
+       ``test=workload`` (external reads among on-die traffic)
+   * - DR-7
+     - External reads with ids 0 to 9 are outstanding at a core reset. After
+       it, allocation restarts at entry 0 and a new read with id 5 takes the
+       stale id-5 data. The second synchronizer stage also let handshakes
+       complete for two edges after reset was asserted.
+     - high
+     - The DRAM controller is reset with ``core_rst_n``, a response whose id
+       awaits no data is discarded and counted, the controller answers reads
+       only, and the handshake outputs are gated by the asynchronous reset.
+     - ``test=resets`` (core reset with external reads outstanding, and a
+       response offered in the first cycle after it)
+   * - DR-8
+     - After an odd number of accesses both register-port toggles are 1. A
+       mgmt reset alone clears one of them, the core sees a phantom access,
+       and the next access is acknowledged at once with stale data. A core
+       reset alone repeats or skips the last access.
+     - medium
+     - Each side's reset reaches the other side, which clears both toggles.
+       An access in progress at a core reset ends with ``reg_ack`` and
+       ``reg_error``, and a new access waits for the core.
+     - ``test=regs`` and ``test=resets`` (each reset after an odd and after
+       an even number of accesses)
+   * - DR-9
+     - Each PHY draws 57 mA per rail. Fed only from the ends of M9 straps
+       over a 30 um macro, the drop at its middle is about 31 mV (4.4% of
+       0.7 V), against a top share of 1.5%.
+     - high
+     - The PHY supply pins are on M8 and M9, and three bump positions of
+       each rail lie on the straps over each PHY.
+     - ``ir`` at ``lab_top`` with those sources, and the drop at the PHY
+       pins reported on its own
+   * - DR-10
+     - The macros draw 138 mW on about 412 x 212 um (1.6 W/mm2), close to
+       the density at which a kit note records 1.3% of drop at the top with
+       bumps 50 um apart, which leaves the partitions almost nothing.
+     - medium
+     - The limit is shared as 0.3% per partition and 1.7% at the top, bumps
+       of each rail are at most 40 um apart, and the flow gives M8 and M9 a
+       resistance.
+     - ``ir`` at every level
+   * - DR-11
+     - At 64 hazard entries, which the requirements accept, the 40 um
+       ``front_end`` column would reach about 56% utilization against the
+       54% target.
+     - medium
+     - The column's width comes from the synthesized area at the chosen
+       ``HAZARD_ENTRIES``, and utilization is also checked at 32 and 64
+       entries.
+     - ``make check-floorplan`` in CI; synthesis of ``front_end`` at 32
+       and at 64 entries
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S-1
+     - Banks 0 and 2 share return tap 0. Both hold a late completion, both
+       see the same slot with neither the valid nor the reserved bit set, and
+       both fill it. One completion is lost.
+     - high
+     - Slot ownership replaces the reserved bit. Dispatch names one owner
+       for every slot, so two banks at one tap never fill the same slot.
+     - ``test=slots`` (partial writes to banks 0 and 2, then reads to both
+       on the next cycles)
+   * - S-2
+     - The status of the next slot reaches a bank through registered
+       partition ports a cycle after the bank has to decide, so the bank
+       fills a slot that was reserved for another bank.
+     - high
+     - Ownership travels with the request bus from dispatch (``req_owner``,
+       ``slot_mine``) and the bank delays it by three cycles to its return
+       output. It never depends on a valid bit seen on the return bus.
+     - ``test=slots``
+   * - S-3
+     - The two-entry north slice, seen through a registered ready, takes a
+       second request while its only free entry is already claimed, and a
+       request is lost. The command input loses commands the same way when
+       ``front_end`` signals a stall a cycle late.
+     - high
+     - Both streams use credits. ``mem_slice`` has four request entries
+       counted in ``ext_queue``, and ``front_end`` has an 8-entry command
+       queue counted in ``rx_fifo``.
+     - ``test=external`` (random ``mem_req_ready``); ``test=stall``
+   * - S-4
+     - A full external write to X leaves the hazard table when the north
+       slice takes it, and a later read of X goes to the controller. A
+       controller that performs the read first returns the old data.
+     - medium
+     - The controller must perform requests to one address in the order it
+       accepted them. This is an integration requirement, stated in the
+       interface and the integration notes.
+     - ``test=external`` (the controller model reorders requests to
+       different addresses only)
+   * - S-5
+     - A core reset shorter than a ``mgmt_clk`` cycle is missed by the mgmt
+       side's synchronizer. The core toggles are cleared and the mgmt side's
+       are not, so the last access is performed again.
+     - medium
+     - The side that was reset holds a request level until the other side
+       acknowledges it, so a reset of any length clears both toggles and no
+       access is repeated.
+     - ``test=resets`` (a short core reset after an odd number of accesses,
+       then an access)
+   * - S-6
+     - A tx reset cleared a synchronizer in the core domain asynchronously.
+       Its release is not timed to ``core_clk``, so part of the core-side
+       state of ``tx_fifo`` leaves its flush a cycle before the rest and the
+       pointers no longer agree.
+     - high
+     - A foreign reset enters a running domain through ordinary ``sync_cell``
+       flops and acts as a synchronous flush. The asynchronous reset output
+       only forces the handshake outputs low.
+     - ``test=resets`` (tx reset in mid-traffic); the crossing check of
+       sign-off at ``lab_top``

@@ -1,0 +1,236 @@
+=====================
+LAB integration notes
+=====================
+
+LAB is delivered as the hard block ``lab_top``, about 412 x 212 um, with the
+RX PHY inside its west edge and the TX PHY inside its east edge. Commands
+enter from the RX PHY, the DRAM controller sits against the north edge, and
+the register port, clocks, resets and scan pins are on the south edge. The
+block routes M1 to M7 and carries its power on M8 and M9. The port-level
+behaviour is specified in *LAB interface*, and the figures here are those of
+the first floorplan.
+
+PHY macros
+==========
+
+The block contains one ``serdes_rx_phy`` (``u_rx_phy``) and one
+``serdes_tx_phy`` (``u_tx_phy``), each 30 x 150 um and supplied by the SerDes
+team. The views of the block model only their core-side pins and core supply.
+Chip integration connects their lanes and analog supply directly, outside the
+block's abstract.
+
+The project writes the abstract, timing and simulation views of both macros,
+and the macros delivered must match them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - requirement on the delivered macro
+   * - ``serdes_rx_phy``
+     - launches ``rx_data[255:0]`` and ``rx_valid`` 150 ps after its
+       ``word_clk`` pin rises at every corner; after it samples ``rx_pause``
+       high, launches no word more than four word cycles later
+   * - ``serdes_tx_phy``
+     - captures ``tx_data[255:0]`` and ``tx_valid`` at its ``word_clk`` pin
+       with 90 ps setup and 20 ps hold, and takes a word in every cycle with
+       ``tx_valid`` high
+   * - both
+     - core supply pins on M8 and M9 only; no scan chain; 40 mW each from
+       the core supply
+
+Cells keep 6 um clear of each macro, and no signal is routed over one. Only
+the M8 and M9 straps that feed a macro's core supply pins cross it.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - edge
+     - source
+   * - ``core_clk``
+     - 900 MHz
+     - south
+     - chip core clock
+   * - ``rx_clk``
+     - 875 MHz
+     - west
+     - the RX word clock; the block's tree drives ``u_rx_phy/word_clk``
+   * - ``tx_clk``
+     - 875 MHz
+     - east
+     - the TX word clock; the block's tree drives ``u_tx_phy/word_clk``
+   * - ``mgmt_clk``
+     - 100 MHz
+     - south
+     - management clock of the register port
+
+The four clocks are mutually asynchronous, and the block needs no phase
+relation between them. In ``shift`` mode the tester drives every clock port
+at 100 MHz.
+
+Each of ``core_rst_n``, ``rx_rst_n``, ``tx_rst_n`` and ``mgmt_rst_n`` is
+active low, asserted asynchronously, and synchronized inside the block. Each
+may be asserted alone at any time and for any length. The DRAM controller
+must be reset with ``core_rst_n``, so that it never answers a read issued
+before a core reset with an id that a later read has reused. After a core
+reset, software must write ``WINDOW_BASE`` again before sending commands,
+and it may change that register only while no command is in flight.
+
+DRAM controller
+===============
+
+The north port runs on ``core_clk`` with 500 ps outside the block each way.
+The controller must:
+
+* perform requests to one address in the order in which it accepted them
+  (requests to different addresses may be performed in any order);
+* answer every read exactly once, with the id of the request, and answer no
+  write;
+* hold ``mem_rsp_valid`` and the response fields from the edge at which it
+  raises valid until the block takes the response;
+* be reset with ``core_rst_n``.
+
+The block issues at most 128 reads awaiting data at a time, each with a
+distinct 7-bit id, and may hold ``mem_rsp_ready`` low for several cycles when
+its return path is busy. The ``mem_req_*`` pins lie on the north edge above
+``front_end`` (x = 48 to 88) and the ``mem_rsp_*`` pins above the reorder
+region (x = 352 to 376), so the controller's matching pins should face
+them.
+
+The register port runs on ``mgmt_clk`` with 4 ns outside the block each way.
+
+Power
+=====
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Its top grid ends
+in M8 horizontal and M9 vertical straps that must be fed at the bump
+positions below, given from the lower-left corner of the block in um. Each
+rail lies on a 40 um grid and the two rails are offset by 20 um in x, so no
+point of the block is more than about 37 um from a source of either rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - x
+     - y
+     - count
+   * - ``VDD``
+     - 26 + 40 i, i = 0 to 9 (26 to 386)
+     - 26 + 40 j, j = 0 to 4 (26 to 186)
+     - 50
+   * - ``VSS``
+     - 6 + 40 i, i = 0 to 10 (6 to 406)
+     - 26 + 40 j, j = 0 to 4 (26 to 186)
+     - 55
+
+Three positions of each rail lie on the straps over each PHY: ``VDD`` at
+x = 26 and ``VSS`` at x = 6 over the RX PHY, ``VDD`` at x = 386 and ``VSS`` at
+x = 406 over the TX PHY, all at y = 66, 106 and 146. Each of them carries
+about 19 mA of a PHY's 57 mA per rail. If the outline changes, the same rule
+is kept and the positions move with it.
+
+The static IR drop of the block is checked with these sources and with the
+macro power of the requirements (3 mW for each 256x64 SRAM, 2 mW for each
+two-port macro and 40 mW for each PHY). The limit is 2% of the supply on each
+rail, from the bump positions to any cell.
+
+Scan
+====
+
+The block is full scan with nine chains, each inside one clock domain, so no
+chain needs a lockup latch. The PHYs join no chain, and neither do the first
+stage of each synchronizer and the reset synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - contents
+   * - 0
+     - ``rx_clk``
+     - ``rx_clk`` flops of the top
+   * - 1
+     - ``tx_clk``
+     - ``tx_clk`` flops of the top
+   * - 2
+     - ``mgmt_clk``
+     - ``mgmt_clk`` flops of the top
+   * - 3
+     - ``core_clk``
+     - ``core_clk`` flops of the top
+   * - 4
+     - ``core_clk``
+     - ``u_front_end``
+   * - 5 to 8
+     - ``core_clk``
+     - ``u_bank0`` to ``u_bank3``
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - functional (``func``)
+     - 0
+     - 0
+     - as in the clock table
+   * - shift (``shift``)
+     - 1
+     - 1
+     - every clock port at 100 MHz from the tester
+   * - capture
+     - 1
+     - 0
+     - as for shift
+
+``test_mode`` holds every synchronized reset inactive, and ``scan_en`` also
+drives the test pin of every clock gate. ``scan_in[i]`` and ``scan_out[i]``
+have 4 ns outside the block each way at the clock of chain i.
+
+Views
+=====
+
+The Makefile builds every view from a clean checkout of the repository with
+the installed tools. The SRAMs have only a typical view, so timing and power
+figures that rest on them carry a 10% derate and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``lab_top``
+     - ``front_end``, ``bank_slice``
+     - ``serdes_rx_phy``, ``serdes_tx_phy``
+   * - GDS
+     - routed block, partitions included
+     - routed partition
+     - none (the SerDes team's)
+   * - LEF
+     - abstract with pins and supply straps
+     - abstract
+     - abstract with core-side pins and core supply
+   * - Liberty
+     - slow (SS, 0.63 V, 100 C) and fast (FF) corners
+     - slow and fast corners
+     - timing of the core-side pins
+   * - netlist
+     - final Verilog netlist
+     - final Verilog netlist
+     - none
+   * - SPEF
+     - one for each corner
+     - one for each corner
+     - none
+   * - SDC
+     - ``func`` and ``shift``
+     - ``func`` and ``shift``, with the port budgets of the plan
+     - none
