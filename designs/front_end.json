@@ -5,11 +5,13 @@
     "rtl/clock_gate.v",
     "rtl/ram_2p_64x64.v",
     "rtl/crc24_terms.v",
+    "rtl/crc24_final.v",
     "rtl/cmd_queue.v",
     "rtl/cmd_decoder.v",
     "rtl/hazard_table.v",
     "rtl/dispatch.v",
     "rtl/write_buffer.v",
+    "rtl/forward_delay.v",
     "rtl/ext_queue.v",
     "rtl/front_end.v"
   ],
@@ -30,6 +32,7 @@
     "top": "lab_tb",
     "files": [
       "rtl/reset_sync.v",
+      "rtl/domain_flush.v",
       "rtl/ram_sp_256x64.v",
       "rtl/ram_2p_128x64.v",
       "rtl/serdes_rx_phy.v",
