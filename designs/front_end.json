@@ -1,7 +1,6 @@
 {
   "top": "front_end",
   "files": [
-    "rtl/sync_cell.v",
     "rtl/clock_gate.v",
     "rtl/ram_2p_64x64.v",
     "rtl/crc24_terms.v",
@@ -31,6 +30,7 @@
   "bench": {
     "top": "lab_tb",
     "files": [
+      "rtl/sync_cell.v",
       "rtl/reset_sync.v",
       "rtl/domain_flush.v",
       "rtl/ram_sp_256x64.v",
