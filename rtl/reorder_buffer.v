@@ -57,6 +57,8 @@ module reorder_buffer (
   wire [127:0] data_rdata;
   wire         head_error;
   integer      i;
+  integer      j;
+  integer      k;
 
   // completion and external response intake
   assign ersp_ready = rst_n && !ret_valid;
@@ -80,20 +82,20 @@ module reorder_buffer (
     if (!rst_n) begin
       ext_wait <= 128'd0;
     end else begin
-      for (i = 0; i < 128; i = i + 1)
-        if (alloc_valid && alloc_rob == i[6:0])
-          ext_wait[i] <= alloc_ext;
-        else if (ersp_accept && ersp_id == i[6:0])
-          ext_wait[i] <= 1'b0;
+      for (j = 0; j < 128; j = j + 1)
+        if (alloc_valid && alloc_rob == j[6:0])
+          ext_wait[j] <= alloc_ext;
+        else if (ersp_accept && ersp_id == j[6:0])
+          ext_wait[j] <= 1'b0;
     end
   end
 
   always @(posedge core_clk) begin
-    for (i = 0; i < 128; i = i + 1)
-      if (alloc_valid && alloc_rob == i[6:0])
-        ext_error[i] <= 1'b0;
-      else if (ersp_accept && ersp_id == i[6:0])
-        ext_error[i] <= ersp_error;
+    for (k = 0; k < 128; k = k + 1)
+      if (alloc_valid && alloc_rob == k[6:0])
+        ext_error[k] <= 1'b0;
+      else if (ersp_accept && ersp_id == k[6:0])
+        ext_error[k] <= ersp_error;
   end
 
   always @(posedge core_clk) begin

@@ -1,0 +1,101 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export NUM_THREADS ?= 8
+export BUILD_DIR ?= build
+export RTL_DIR ?= rtl
+PYTHON_EXE ?= python3
+
+PARTITIONS := front_end bank_slice
+LEVELS := $(PARTITIONS) lab_top
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -threads $(NUM_THREADS) -exit
+
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
+PHY_VIEWS = $(sort $(wildcard views/serdes_*))
+
+-include model/model.mk
+
+.PHONY: all place ci-flow check-floorplan clean-flow FORCE
+all: place
+place: $(foreach level,$(LEVELS),place-$(level))
+
+# a stage reruns when the content of its inputs changes. Each input list is hashed into a stamp that is rewritten
+# only when the hash differs, and each generated checkpoint gets a stamp of its own content in the same way.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+endef
+
+# $(1) level, $(2) stage, $(3) script, $(4) checkpoint, $(5) upstream checkpoint, $(6) other inputs, $(7) tool
+define stage_rules
+$(BUILD_DIR)/$(1)/hash/$(2).inputs: FORCE $(6)
+	$$(call content_stamp,$(3) flow/common.tcl flow/levels/$(1).tcl constraints/$(1).sdc $(6))
+
+$(BUILD_DIR)/$(1)/$(4): $(BUILD_DIR)/$(1)/hash/$(2).inputs $(if $(5),$(BUILD_DIR)/$(1)/hash/$(5).content)
+	@mkdir -p $(BUILD_DIR)/$(1)/logs $(BUILD_DIR)/$(1)/reports
+	LEVEL=$(1) $(7) $(BUILD_DIR)/$(1)/logs/$(2).log $(3) > /dev/null
+	@! grep -E "WARNING STA-[0-9]+.* not found" $(BUILD_DIR)/$(1)/logs/$(2).log
+
+$(BUILD_DIR)/$(1)/hash/$(4).content: $(BUILD_DIR)/$(1)/$(4)
+	$$(call content_stamp,$$<)
+endef
+
+partition_views = $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/views/$(partition).lef $(BUILD_DIR)/$(partition)/views/$(partition)_ss.lib)
+phy_inputs = $(if $(filter lab_top,$(1)),$(PHY_VIEWS))
+top_inputs = $(if $(filter lab_top,$(1)),$(PHY_VIEWS) $(partition_views))
+run_yosys = $(YOSYS) -q -l
+run_openroad = $(OPENROAD) -log
+
+define level_rules
+$(call stage_rules,$(1),synth,flow/synth.tcl,1_synth.v,,$(RTL_FILES) $(call phy_inputs,$(1)),$(run_yosys))
+$(call stage_rules,$(1),floorplan,flow/floorplan.tcl,2_1_floorplan.odb,1_synth.v,$(call top_inputs,$(1)),$(run_openroad))
+$(call stage_rules,$(1),scan_swap,flow/scan_swap.tcl,2_2_scan_swap.odb,2_1_floorplan.odb,,$(run_openroad))
+$(call stage_rules,$(1),pdn,flow/pdn.tcl,2_3_pdn.odb,2_2_scan_swap.odb,,$(run_openroad))
+$(call stage_rules,$(1),global_place,flow/global_place.tcl,3_1_global_place.odb,2_3_pdn.odb,,$(run_openroad))
+$(call stage_rules,$(1),scan_stitch,flow/scan_stitch.tcl,3_2_scan_stitch.odb,3_1_global_place.odb,flow/scan_trace.tcl,$(run_openroad))
+$(call stage_rules,$(1),place,flow/place.tcl,3_3_place.odb,3_2_scan_stitch.odb,,$(run_openroad))
+
+.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1)
+synth-$(1): $(BUILD_DIR)/$(1)/1_synth.v
+floorplan-$(1): $(BUILD_DIR)/$(1)/2_3_pdn.odb
+global-place-$(1): $(BUILD_DIR)/$(1)/3_2_scan_stitch.odb
+place-$(1): $(BUILD_DIR)/$(1)/reports/layout.png
+
+$(BUILD_DIR)/$(1)/reports/layout.png: $(BUILD_DIR)/$(1)/hash/3_3_place.odb.content flow/image.py
+	$(PYTHON_EXE) flow/image.py $(1) $(BUILD_DIR)/$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# early views of the partitions for the top, from their placed databases
+define view_rules
+$(BUILD_DIR)/$(1)/hash/views.inputs: FORCE
+	$$(call content_stamp,flow/views.tcl flow/common.tcl flow/levels/$(1).tcl constraints/$(1).sdc)
+
+$(BUILD_DIR)/$(1)/views/$(1).lef $(BUILD_DIR)/$(1)/views/$(1)_ss.lib &: $(BUILD_DIR)/$(1)/hash/views.inputs $(BUILD_DIR)/$(1)/hash/3_3_place.odb.content
+	@mkdir -p $(BUILD_DIR)/$(1)/views $(BUILD_DIR)/$(1)/logs
+	LEVEL=$(1) $(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/views.log flow/views.tcl > /dev/null
+endef
+
+$(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
+
+# front_end through global placement, with the checks of a landing
+ci-flow: $(BUILD_DIR)/front_end/3_2_scan_stitch.odb
+	LEVEL=front_end STAGE=3_2_scan_stitch $(OPENROAD) -log $(BUILD_DIR)/front_end/logs/ci_checks.log flow/ci_checks.tcl > /dev/null
+	@! grep -E "WARNING STA-[0-9]+.* not found" $(BUILD_DIR)/front_end/logs/ci_checks.log
+	LEVEL=front_end CHECK_DB=$(BUILD_DIR)/front_end/3_2_scan_stitch.odb $(OPENROAD) -log $(BUILD_DIR)/front_end/logs/check_floorplan.log scripts/check_floorplan.tcl > /dev/null
+
+check-floorplan:
+	@for level in $(LEVELS); do \
+	  test -f $(BUILD_DIR)/$$level/3_3_place.odb || { echo "check-floorplan: $$level is not placed"; exit 1; }; \
+	  LEVEL=$$level STAGE=3_3_place $(OPENROAD) -log $(BUILD_DIR)/$$level/logs/check_floorplan.log scripts/check_floorplan.tcl > /dev/null || exit 1; \
+	done
+
+clean-flow:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level))
+
+FORCE:

@@ -1,0 +1,103 @@
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode flow
+}
+
+# clocks
+if {$mode eq "shift"} {
+  foreach clock {core_clk rx_clk tx_clk mgmt_clk} {
+    create_clock -name $clock -period 10000 [get_ports $clock]
+  }
+} else {
+  create_clock -name core_clk -period 1111 [get_ports core_clk]
+  create_clock -name rx_clk -period 1142 [get_ports rx_clk]
+  create_clock -name tx_clk -period 1142 [get_ports tx_clk]
+  create_clock -name mgmt_clk -period 10000 [get_ports mgmt_clk]
+}
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# test mode
+# the flow leaves scan_en and test_mode free so that shift paths get hold repair; sign-off fixes them in each mode.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the SRAMs have only a typical view; the PHYs have all three corners
+foreach master {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64} {
+  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$master]
+  set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$master]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+source /opt/signoff/sdc.tcl
+
+# north interface
+set outside [at_mean_arrival core_clk]
+set memory_inputs [get_ports {mem_req_ready mem_rsp_valid mem_rsp_id* mem_rsp_rdata* mem_rsp_error}]
+set memory_outputs [get_ports {mem_req_valid mem_req_write mem_req_addr* mem_req_be* mem_req_wdata* mem_req_id* mem_rsp_ready}]
+set_input_delay {*}$outside -max 500 $memory_inputs
+set_input_delay {*}$outside -min 0 $memory_inputs
+set_output_delay {*}$outside -max 500 $memory_outputs
+set_output_delay {*}$outside -min 0 $memory_outputs
+
+# register port
+set outside [at_mean_arrival mgmt_clk]
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set register_outputs [get_ports {reg_ack reg_rdata* reg_error}]
+set_input_delay {*}$outside -max 4000 $register_inputs
+set_input_delay {*}$outside -min 0 $register_inputs
+set_output_delay {*}$outside -max 4000 $register_outputs
+set_output_delay {*}$outside -min 0 $register_outputs
+
+# scan ports, each in the clock of its chain
+foreach index {0 1 2 3 4 5 6 7 8} clock {rx_clk tx_clk mgmt_clk core_clk core_clk core_clk core_clk core_clk core_clk} {
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max 500 [get_ports "scan_in\[$index\]"]
+  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$index\]"]
+  set_output_delay {*}$outside -max 500 [get_ports "scan_out\[$index\]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$index\]"]
+}
+
+# scan enable and test mode
+# both settle a whole shift cycle before a capture edge. In the flow, where case analysis does not hold them,
+# their trees to every scan flop, clock gate and reset synchronizer get the 10 ns shift cycle, nine core periods.
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+if {$mode eq "flow"} {
+  set_multicycle_path -setup 9 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold 8 -from [get_ports {scan_en test_mode}]
+}
+
+# resets
+# each reset port clears its reset_sync asynchronously and is released through two flops of its domain, so it has
+# no clock. Its path through the clear pin to the gated handshake outputs keeps a bound of one core period.
+foreach reset {core_rst_n rx_rst_n tx_rst_n mgmt_rst_n} {
+  set_max_delay 1111 -ignore_clock_latency -from [get_ports $reset]
+  set_false_path -hold -from [get_ports $reset]
+}
+
+# clock-domain crossings
+# gray pointers, held FIFO words, register-port toggles with held data, and synchronized reset levels cross between
+# these pairs. Each path is bounded by the faster period, so the bits of a pointer arrive within one cycle of the
+# capturing clock; hold is left to the synchronizers.
+foreach {from to} {rx_clk core_clk core_clk rx_clk core_clk tx_clk tx_clk core_clk mgmt_clk core_clk core_clk mgmt_clk} {
+  set_max_delay 1111 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+  set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}

@@ -1,0 +1,45 @@
+set design lab_top
+set black_boxes {front_end bank_slice serdes_rx_phy serdes_tx_phy}
+set sdc constraints/lab_top.sdc
+set scan_chain_ports {
+  rx_clk {scan_in[0] scan_out[0]}
+  tx_clk {scan_in[1] scan_out[1]}
+  mgmt_clk {scan_in[2] scan_out[2]}
+  core_clk {scan_in[3] scan_out[3]}
+}
+
+# floorplan, west to east
+set core_margin 1.08
+set top_layer M7
+set pin_layers {M4 M5}
+set strip 6.48
+set rx_column 12.0
+set phy_keepout 6.0
+set channel 4.32
+set spine_band 20.52
+set reorder_column 24.0
+set sram_masters {fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64}
+set sram_halo 2.0
+set sram_channel 1.08
+set north_banks {u_bank0 u_bank1}
+set south_banks {u_bank2 u_bank3}
+
+set pin_groups {
+  {left 0.01 0.12 {rx_clk rx_rst_n}}
+  {right 0.01 0.12 {tx_clk tx_rst_n}}
+  {top 0.12 0.24 {mem_req_*}}
+  {top 0.90 0.985 {mem_rsp_*}}
+  {bottom 0.12 0.40 {reg_* mgmt_clk mgmt_rst_n}}
+  {bottom 0.40 0.60 {core_clk core_rst_n scan_en test_mode scan_in* scan_out*}}
+}
+
+# power
+set strap_pitch_m5 5.4
+set strap_pitch_m6 5.4
+set strap_pitch_m7 10.8
+set strap_pitch_m8 20.0
+set strap_pitch_m9 20.0
+
+# placement
+set place_density 0.60
+set repair_timing_passes 1

@@ -1,0 +1,58 @@
+source flow/common.tcl
+
+read_db $build/3_2_scan_stitch.odb
+load_design
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# electrical repair and setup repair before the tree
+estimate_parasitics -placement
+repair_design
+if {$repair_timing_passes > 0} {
+  repair_timing -setup -skip_pin_swap -max_passes $repair_timing_passes -setup_margin 0
+}
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_stage 3_3_place
+write_def $build/3_3_place.def
+
+# reports at the slow corner
+estimate_parasitics -placement
+set report [open $build/reports/place.txt w]
+puts $report "wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+puts $report "tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
+set flavors {L 0 R 0 SL 0}
+set cells 0
+set cell_area 0.0
+set macro_area 0.0
+set db_units [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($db_units * $db_units)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^TAPCELL} [$master getName]]} continue
+  incr cells
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavor]} {
+    dict incr flavors $flavor
+  }
+}
+set core [[ord::get_db_block] getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($db_units * $db_units)}]
+puts $report "cells $cells"
+dict for {flavor count} $flavors {
+  puts $report [format "vt %-2s %6d %5.1f%%" $flavor $count [expr {100.0 * $count / $cells}]]
+}
+puts $report [format "utilization %.1f%%" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+close $report
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $build/reports/place_paths.txt
+report_tns > $build/reports/place_tns.txt

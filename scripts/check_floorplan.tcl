@@ -1,0 +1,216 @@
+source flow/common.tcl
+source flow/scan_trace.tcl
+
+set placed [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/3_3_place.odb"}]
+set chains_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$build/scan_chains.txt"}]
+set failures {}
+set checked 0
+
+proc expect {condition message} {
+  global failures checked
+  incr checked
+  if {![uplevel 1 [list expr $condition]]} {
+    lappend failures $message
+  }
+}
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# targets
+set utilization_target {bank_slice 52.0 front_end 54.0}
+set layer_target {bank_slice M6 front_end M6 lab_top M7}
+set supply_layer_target {bank_slice M6 front_end M6 lab_top M9}
+set phy_keepout 6.0
+set channel_limit 12.0
+
+# settings
+expect {$top_layer eq [dict get $layer_target $level]} "top routing layer is $top_layer, not [dict get $layer_target $level]"
+if {[dict exists $utilization_target $level]} {
+  set target [dict get $utilization_target $level]
+  expect {abs(100 * $utilization - $target) < 0.01} "utilization setting [expr {100 * $utilization}]%, not $target%"
+}
+
+# utilization at floorplan, scan flops included
+if {[dict exists $utilization_target $level]} {
+  set floorplan [odb::dbDatabase_create]
+  odb::read_db $floorplan $build/2_2_scan_swap.odb
+  set floorplan_block [[$floorplan getChip] getBlock]
+  set units [$floorplan_block getDbUnitsPerMicron]
+  set used 0.0
+  foreach inst [$floorplan_block getInsts] {
+    set box [$inst getBBox]
+    set used [expr {$used + [$box getDX] * double([$box getDY])}]
+  }
+  set core [$floorplan_block getCoreArea]
+  set measured [expr {100 * $used / ([$core dx] * double([$core dy]))}]
+  expect {abs($measured - $target) <= 1.0} [format "utilization at floorplan %.1f%%, target %.0f%%" $measured $target]
+  puts [format "utilization at floorplan %.1f%%" $measured]
+}
+
+read_db $placed
+set block [ord::get_db_block]
+set die [$block getDieArea]
+
+# macros
+set srams {}
+set partitions {}
+set phys {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match fake* $master]} {
+    lappend srams $inst
+    expect {[$inst getOrient] in {R0 MY}} "[$inst getName] is [$inst getOrient]; SRAMs are R0 or MY"
+  } elseif {$master in {front_end bank_slice}} {
+    lappend partitions $inst
+    expect {[$inst getOrient] in {R0 MX}} "[$inst getName] is [$inst getOrient]; partitions are R0 or MX"
+  } elseif {[string match serdes_* $master]} {
+    lappend phys $inst
+    expect {[$inst getOrient] eq "R0"} "[$inst getName] is [$inst getOrient]"
+  }
+}
+if {$level eq "lab_top"} {
+  expect {[llength $phys] == 2} "[llength $phys] PHY macros"
+  expect {[llength $partitions] == 5} "[llength $partitions] partitions"
+}
+
+# PHY keep-out
+set keepout [expr {round($phy_keepout * [$block getDbUnitsPerMicron])}]
+foreach phy $phys {
+  set box [$phy getBBox]
+  set near 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set cell [$inst getBBox]
+    if {[$cell xMax] > [$box xMin] - $keepout && [$cell xMin] < [$box xMax] + $keepout &&
+        [$cell yMax] > [$box yMin] - $keepout && [$cell yMin] < [$box yMax] + $keepout} {
+      incr near
+    }
+  }
+  expect {$near == 0} "$near cells within $phy_keepout um of [$phy getName]"
+}
+
+# channels between facing blocks: SRAMs in one column, partitions side by side
+proc gaps {insts axis} {
+  set found {}
+  foreach first $insts {
+    foreach second $insts {
+      if {$first eq $second} continue
+      set a [$first getBBox]
+      set b [$second getBBox]
+      if {$axis eq "x"} {
+        set facing [expr {[$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
+        set gap [expr {[$b xMin] - [$a xMax]}]
+      } else {
+        set facing [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax]}]
+        set gap [expr {[$b yMin] - [$a yMax]}]
+      }
+      if {$facing && $gap >= 0} {
+        lappend found [list [$first getName] [$second getName] [microns $gap]]
+      }
+    }
+  }
+  return $found
+}
+set nearest {}
+foreach {insts axis} [list $srams y $partitions x] {
+  foreach gap [gaps $insts $axis] {
+    lassign $gap first second width
+    if {![dict exists $nearest $first] || $width < [lindex [dict get $nearest $first] 1]} {
+      dict set nearest $first [list $second $width]
+    }
+  }
+}
+dict for {first pair} $nearest {
+  lassign $pair second width
+  expect {$width <= $channel_limit} [format "channel %s to %s is %.2f um" $first $second $width]
+}
+
+# pin sides and layers
+set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad}
+set top_index [lsearch $layer_order $top_layer]
+foreach group $pin_groups {
+  lassign $group edge from to patterns
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      set bterm [$block findBTerm [get_name $port]]
+      foreach bpin [$bterm getBPins] {
+        foreach shape [$bpin getBoxes] {
+          set layer [[$shape getTechLayer] getName]
+          expect {[lsearch $layer_order $layer] <= $top_index} "[$bterm getName] is on $layer"
+          set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+          set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+          switch $edge {
+            left { set side [expr {$x <= [$die xMin] + 1000}]; set along [expr {double($y) / [$die dy]}] }
+            right { set side [expr {$x >= [$die xMax] - 1000}]; set along [expr {double($y) / [$die dy]}] }
+            bottom { set side [expr {$y <= [$die yMin] + 1000}]; set along [expr {double($x) / [$die dx]}] }
+            top { set side [expr {$y >= [$die yMax] - 1000}]; set along [expr {double($x) / [$die dx]}] }
+          }
+          expect {$side && $along >= $from - 0.01 && $along <= $to + 0.01} "[$bterm getName] is not on the $edge edge between $from and $to"
+        }
+      }
+    }
+  }
+}
+
+# supply straps and signal wires stay on the level's layers
+set supply_index [lsearch $layer_order [dict get $supply_layer_target $level]]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia]} continue
+        set layer [$shape getTechLayer]
+        expect {[lsearch $layer_order [$layer getName]] <= $supply_index} "[$net getName] has a strap on [$layer getName]"
+      }
+    }
+  }
+}
+
+# scan chains
+set chained {}
+set file [open $chains_file]
+set chains {}
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^chain (\d+) domain (\S+) in (\S+) out (\S+)} $line -> index domain scan_in scan_out]} {
+    set current $index
+    dict set chains $index [list $domain $scan_in $scan_out {}]
+  } elseif {[string trim $line] ne ""} {
+    set entry [dict get $chains $current]
+    lset entry 3 [concat [lindex $entry 3] [list [string trim $line]]]
+    dict set chains $current $entry
+  }
+}
+close $file
+dict for {index entry} $chains {
+  lassign $entry domain scan_in scan_out members
+  set previous [[$block findBTerm $scan_in] getNet]
+  foreach name $members {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      expect 0 "chain $index names $name, which is not in the design"
+      continue
+    }
+    dict set chained $name $index
+    set source [clock_source [$inst findITerm CLK]]
+    expect {$source eq $domain} "chain $index ($domain) holds $name, clocked from $source"
+    expect {[[$inst findITerm SI] getNet] eq $previous} "chain $index is broken at $name"
+    set previous [[$inst findITerm QN] getNet]
+  }
+  expect {[[$block findBTerm $scan_out] getNet] eq $previous} "chain $index does not reach $scan_out"
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+    expect {[dict exists $chained [$inst getName]]} "[$inst getName] is on no chain"
+  }
+}
+puts "scan chains [dict size $chains], flops [dict size $chained]"
+
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+puts "check_floorplan $level: $checked checks, [llength $failures] failed"
+if {[llength $failures]} {
+  exit 1
+}
