@@ -2,7 +2,8 @@ set design front_end
 set black_boxes {}
 set sdc constraints/front_end.sdc
 set scan_chain_ports {core_clk {scan_in scan_out}}
-set parameters {HAZARD_ENTRIES 48}
+# a sizing run gives HAZARD_ENTRIES in the environment and a build folder of its own
+set parameters [expr {[info exists ::env(HAZARD_ENTRIES)] ? [list HAZARD_ENTRIES $::env(HAZARD_ENTRIES)] : {}}]
 
 # floorplan
 set utilization 0.54
