@@ -393,6 +393,21 @@ comparing again in every cycle. Writes to one address are performed in order
 address is always freed last, and a read released by that free matches no
 other entry.
 
+Four further rules close cases that the dispatch model found (see *LAB
+protocol models*):
+
+* A write that waited at dispatch keeps its stage 3 match. When it is given
+  the entry that it matched, which was freed meanwhile, the allocation wins
+  over the clear of the youngest flag, so the new entry is the youngest.
+* An entry freed at an edge can be allocated from the next cycle on, never in
+  the cycle of its free.
+* The write buffer is written at the write's issue edge. A slot read and
+  written at one edge returns the old data, which the rule above keeps from
+  mattering.
+* The bypass comes only from a write that is executed (good CRC and a valid
+  opcode). A forwarded read held for a reorder credit still reads its matched
+  slot, which no write can take while the read holds dispatch.
+
 External memory
 ===============
 
