@@ -59,7 +59,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=hazards",
+      "+test=slots",
+      "+test=external",
+      "+test=stall",
+      "+test=crc",
+      "+test=resets",
+      "+test=regs"
     ],
     "instance": "dut.u_bank0"
   },

@@ -413,8 +413,9 @@ edge.
    ``reg_ack`` high.
 2. An access starts at an edge at which ``reg_req`` is high, no access is in
    progress, both sides of the port are out of reset, and ``reg_req`` has
-   been sampled low at some edge since the last ``reg_ack`` (or since the
-   mgmt reset). A new access therefore never starts in the cycle after
+   been sampled low at some edge since the last ``reg_ack``. A mgmt reset
+   clears that condition, so a ``reg_req`` that is high after the reset
+   starts a new access. A new access never starts in the cycle after
    ``reg_ack``.
 3. ``reg_ack`` is high for exactly one cycle per access. ``reg_rdata`` and
    ``reg_error`` change only at the edge at which ``reg_ack`` rises and hold

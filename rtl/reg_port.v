@@ -30,7 +30,6 @@ module reg_port (
   reg  busy;
   reg  ack;
   reg  wait_low;
-  reg  reset_held;
 
   domain_flush #(.WIDTH(3), .CLEAR_AT(4)) u_flush (
     .clk           (mgmt_clk),
@@ -79,14 +78,11 @@ module reg_port (
     end
   end
 
-  // a request left high through a reset is not taken until it has been low
-  always @(posedge mgmt_clk)
-    reset_held <= !mgmt_rst_n;
-
+  // the requester shares the mgmt reset, so a request high after the reset is a new one
   always @(posedge mgmt_clk) begin
-    if (!reg_req)
+    if (!mgmt_rst_n || !reg_req)
       wait_low <= 1'b0;
-    else if (done || abort || (!mgmt_rst_n && !reset_held))
+    else if (done || abort)
       wait_low <= 1'b1;
   end
 

@@ -1,0 +1,74 @@
+# LAB
+
+LAB is the Interlaken Look-Aside memory bridge of a serial-attached
+table-memory chip. Each 256-bit word from the receive PHY is one command (tag,
+word address, byte enables, 128 bits of write data, CRC-24). The bridge checks
+and decodes it, serves it from four on-die bank slices (32 KB in sixteen
+256x64 SRAMs) or forwards it to an external DRAM controller, and returns the
+responses in command order through the transmit PHY. A hazard table of 64
+entries holds every write in flight, and reads of a full write in flight are
+answered from the write buffer. The block is built in ASAP7 for a 900 MHz core
+clock, with 875 MHz PHY word clocks and a 100 MHz management clock, as a top
+level `lab_top` with two hardened partitions, `front_end` (once) and
+`bank_slice` (four times), 21 SRAM macros and two black-box PHY macros.
+
+![lab_top after detailed placement](runs/lab_top_place.png)
+
+`lab_top` after detailed placement (run P2 in runs/runs.rst): RX PHY west,
+`front_end` column, bank rows north and south of the spine band, reorder
+buffer macros and TX PHY east.
+
+**Status: not signed off.** Every level is synthesized and placed on its
+floorplan, and the testbench, the protocol models and the CI checks run.
+Clock trees, routing, GDS and the full sign-off runs are not done yet. The
+open items stand in `signoff/pending`.
+
+## Targets and results
+
+| target | specification | measured | from |
+|---|---|---|---|
+| core clock, setup at SS (placed, ideal clocks) | 900 MHz, WNS >= 0 | lab_top WNS_TOP, front_end WNS_FE, bank_slice WNS_BANK | run P2 |
+| placed cells, all levels | about 107,000 | CELLS_TOTAL | run P2 |
+| bank_slice cells | about 18,000 | CELLS_BANK | run P2 |
+| front_end cells (64 entries) | about 22,000 | CELLS_FE | run P2 |
+| lab_top own cells | about 13,000 | CELLS_TOP | run P2 |
+| utilization at floorplan | bank_slice 52%, front_end 54% | UTIL_BANK, UTIL_FE | run P2 |
+| SLVT share | at most 25% of cells | SLVT_ALL | run P2 |
+| sustained rate | 100% of PHY word cycles | RATE | `+test=workload` |
+| read latency, rx_fifo to tx_fifo | at most 16 core cycles | LATENCY | `+test=workload` |
+| flat setup and hold, both modes, extracted | met | not run | |
+| keep-outs and strap rule, routed top | hold | not run (not routed) | |
+| static IR drop per rail | 2% (0.3% per partition, 1.7% top) | not run | |
+
+## Using the repository
+
+| command | what it does |
+|---|---|
+| `make ci` | the checks of a landing (`.ci/run` calls it) |
+| `make place` | every level from RTL to detailed placement, partitions first |
+| `make place-LEVEL` | one level (`front_end`, `bank_slice`, `lab_top`) |
+| `make size-front_end` | front_end synthesized at 32 and 64 hazard entries |
+| `make model` | the Murphi protocol models (outside CI) |
+| `make xcheck-rtl`, `make scan-shift-LEVEL` | four-state run after reset, scan shift through every chain |
+
+The test command is `make ci`. It runs the sign-off command's lock, design,
+bench and mutant checks on the RTL, the flow of `front_end` through global
+placement with its CI checks, the early sign-off run of every level, and the
+floorplan check, and prints `N passed, N failed`.
+
+Tools that the project needs: the installed `signoff` command (the project's
+sign-off; its verdict alone signs a level off), Yosys, OpenROAD, OpenSTA,
+Verilator, Icarus Verilog, KLayout, Python 3, and rumur (Debian package, for
+`make model`). The ASAP7 platform of OpenROAD-flow-scripts is read from
+`$FLOW_HOME`.
+
+## Documents
+
+| document | contents |
+|---|---|
+| `doc/plan.rst` | the specification: units, pipeline, slots, credits, hazard rules, resets, sizes and budgets, floorplan |
+| `doc/interface.rst` | ports, formats, registers, ordering rules and reset behaviour, as seen from outside |
+| `doc/integration.rst` | what chip integration needs: PHY connection, clocks, resets, controller rules, bumps, scan, views |
+| `doc/design_review.rst` | review findings with their fixes and tests |
+| `doc/models.rst` | the Murphi models, what they check and leave out |
+| `runs/runs.rst` | the table of flow runs and the records of runs that decided something |
