@@ -108,7 +108,9 @@
     "fakeregfile_64x64",
     "fakeregfile_128x64",
     "serdes_rx_phy",
-    "serdes_tx_phy"
+    "serdes_tx_phy",
+    "front_end",
+    "bank_slice"
   ],
   "platform": "asap7",
   "flow": {
