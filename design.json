@@ -8,8 +8,6 @@
     "rtl/ram_sp_256x64.v",
     "rtl/ram_2p_64x64.v",
     "rtl/ram_2p_128x64.v",
-    "rtl/serdes_rx_phy.v",
-    "rtl/serdes_tx_phy.v",
     "rtl/crc24_terms.v",
     "rtl/crc24_final.v",
     "rtl/cmd_queue.v",

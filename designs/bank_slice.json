@@ -28,8 +28,6 @@
       "rtl/domain_flush.v",
       "rtl/ram_2p_64x64.v",
       "rtl/ram_2p_128x64.v",
-      "rtl/serdes_rx_phy.v",
-      "rtl/serdes_tx_phy.v",
       "rtl/crc24_terms.v",
       "rtl/crc24_final.v",
       "rtl/cmd_queue.v",

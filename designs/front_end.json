@@ -35,8 +35,6 @@
       "rtl/domain_flush.v",
       "rtl/ram_sp_256x64.v",
       "rtl/ram_2p_128x64.v",
-      "rtl/serdes_rx_phy.v",
-      "rtl/serdes_tx_phy.v",
       "rtl/bank_queue.v",
       "rtl/return_buffer.v",
       "rtl/bank_slice.v",
