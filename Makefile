@@ -18,7 +18,7 @@ PHY_VIEWS = $(sort $(wildcard views/serdes_*))
 
 -include model/model.mk
 
-.PHONY: all place ci-flow check-floorplan clean-flow FORCE
+.PHONY: all place ci-flow check-floorplan check-floorplan-bad size-front_end clean-flow FORCE
 all: place
 place: $(foreach level,$(LEVELS),place-$(level))
 
@@ -76,9 +76,11 @@ define view_rules
 $(BUILD_DIR)/$(1)/hash/views.inputs: FORCE
 	$$(call content_stamp,flow/views.tcl flow/common.tcl flow/levels/$(1).tcl constraints/$(1).sdc)
 
-$(BUILD_DIR)/$(1)/views/$(1).lef $(BUILD_DIR)/$(1)/views/$(1)_ss.lib &: $(BUILD_DIR)/$(1)/hash/views.inputs $(BUILD_DIR)/$(1)/hash/3_3_place.odb.content
+$(BUILD_DIR)/$(1)/views/$(1).lef $(foreach corner,ss tt ff,$(BUILD_DIR)/$(1)/views/$(1)_$(corner).lib) &: $(BUILD_DIR)/$(1)/hash/views.inputs $(BUILD_DIR)/$(1)/hash/3_3_place.odb.content
 	@mkdir -p $(BUILD_DIR)/$(1)/views $(BUILD_DIR)/$(1)/logs
-	LEVEL=$(1) $(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/views.log flow/views.tcl > /dev/null
+	for corner in SS TT FF; do \
+	  LEVEL=$(1) CORNER=$$$$corner $(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/views_$$$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	done
 endef
 
 $(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
@@ -89,10 +91,36 @@ ci-flow: $(BUILD_DIR)/front_end/3_2_scan_stitch.odb
 	@! grep -E "WARNING STA-[0-9]+.* not found" $(BUILD_DIR)/front_end/logs/ci_checks.log
 	LEVEL=front_end CHECK_DB=$(BUILD_DIR)/front_end/3_2_scan_stitch.odb $(OPENROAD) -log $(BUILD_DIR)/front_end/logs/check_floorplan.log scripts/check_floorplan.tcl > /dev/null
 
-check-floorplan:
-	@for level in $(LEVELS); do \
-	  test -f $(BUILD_DIR)/$$level/3_3_place.odb || { echo "check-floorplan: $$level is not placed"; exit 1; }; \
-	  LEVEL=$$level STAGE=3_3_place $(OPENROAD) -log $(BUILD_DIR)/$$level/logs/check_floorplan.log scripts/check_floorplan.tcl > /dev/null || exit 1; \
+check-floorplan: $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/hash/3_3_place.odb.content)
+	for level in $(LEVELS); do \
+	  LEVEL=$$level $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/$$level/logs/check_floorplan.log 2>&1 || \
+	    { grep -E "FAIL|Error" $(BUILD_DIR)/$$level/logs/check_floorplan.log; exit 1; }; \
+	  tail -n 1 $(BUILD_DIR)/$$level/logs/check_floorplan.log; \
+	done
+
+# a placed bank slice with three planted faults, each of which the check must name
+bad_floorplan = $(BUILD_DIR)/bank_slice/bad
+check-floorplan-bad: $(BUILD_DIR)/bank_slice/hash/3_3_place.odb.content
+	@mkdir -p $(bad_floorplan)
+	PLACED_DB=$(BUILD_DIR)/bank_slice/3_3_place.odb BAD_DB=$(bad_floorplan)/3_3_place.odb \
+	  $(OPENROAD) scripts/make_bad_floorplan.tcl > $(bad_floorplan)/make_bad.log 2>&1
+	! LEVEL=bank_slice CHECK_DB=$(bad_floorplan)/3_3_place.odb $(OPENROAD) scripts/check_floorplan.tcl > $(bad_floorplan)/check_floorplan.log 2>&1
+	grep -q "^FAIL .* is R90; SRAMs are R0 or MY" $(bad_floorplan)/check_floorplan.log
+	grep -q "^FAIL credit is not on the bottom edge" $(bad_floorplan)/check_floorplan.log
+	grep -q "^FAIL chain 0 is broken" $(bad_floorplan)/check_floorplan.log
+	@echo "check-floorplan-bad: the check found all three faults"
+
+# front_end at both ends of the accepted HAZARD_ENTRIES range, each in a build folder of its own
+size-front_end:
+	for entries in 32 64; do \
+	  HAZARD_ENTRIES=$$entries $(MAKE) --no-print-directory BUILD_DIR=$(BUILD_DIR)/size_$$entries \
+	    $(BUILD_DIR)/size_$$entries/front_end/2_1_floorplan.odb || exit 1; \
+	done
+	@for entries in 32 64; do \
+	  reports=$(BUILD_DIR)/size_$$entries/front_end/reports; \
+	  cells=$$(awk '$$NF == "cells" {print $$1}' $$reports/synth_stat.txt | tail -n 1); \
+	  width=$$(awk '$$1 == "die" {print $$2}' $$reports/floorplan.txt); \
+	  echo "HAZARD_ENTRIES $$entries: $$cells cells, column $$width um wide at 54%"; \
 	done
 
 clean-flow:

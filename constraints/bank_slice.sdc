@@ -34,14 +34,18 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# partition views are written without a driver on the clock port, since write_timing_model would add its delay
+# to every arc of the view.
+if {$mode eq "views"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # bank bus ports
 # every port is registered inside, so the top's wiring and the far register take 861 ps of the 1111 ps period
-# and 250 ps remain here. The input minimum of 45 ps covers the slowest port flop's hold (SDFHx1 at SS, 36 ps)
-# and the 8 ps hold uncertainty, so no hold buffer is put on a port path here. The real boundary path is
-# repaired in the top, whose flat hold repair sees both registers; outputs therefore need no minimum.
+# and 250 ps remain here. The minimum delays are zero, so each port path meets hold here without help from the top.
 source /opt/signoff/sdc.tcl
 set data_inputs {}
 foreach port [all_inputs -no_clocks] {
@@ -51,7 +55,7 @@ foreach port [all_inputs -no_clocks] {
 }
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 861 $data_inputs
-set_input_delay {*}$outside -min 45 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 861 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
@@ -59,8 +63,8 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # scan_en settles a whole shift cycle before a capture edge. In the flow, where it is not held by case analysis,
 # its tree to every scan flop and clock gate is given the 10 ns shift cycle, nine core periods.
 set_input_delay {*}$outside -max 0 [get_ports scan_en]
-set_input_delay {*}$outside -min 45 [get_ports scan_en]
-if {$mode eq "flow"} {
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+if {$mode in {flow views}} {
   set_multicycle_path -setup 9 -from [get_ports scan_en]
   set_multicycle_path -hold 8 -from [get_ports scan_en]
 }

@@ -36,11 +36,17 @@ if {$mode eq "func"} {
 # derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# the SRAMs have only a typical view; the PHYs have all three corners
-foreach master {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64} {
+# the SRAMs have only a typical view, and the PHYs' three views carry the same figures, so all are derated as typical
+foreach master {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 serdes_rx_phy serdes_tx_phy} {
   set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$master]
   set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$master]
 }
+
+# constant partition outputs
+# front_end issues only the statuses 8'h00 to 8'h02 and ties alloc_status[7:2] low, so its view has no arc for
+# them. Case analysis carries the constant into the spine registers, which would otherwise have no constraint.
+set_case_analysis 0 [get_pins {u_front_end/alloc_status[2] u_front_end/alloc_status[3] u_front_end/alloc_status[4]}]
+set_case_analysis 0 [get_pins {u_front_end/alloc_status[5] u_front_end/alloc_status[6] u_front_end/alloc_status[7]}]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -66,23 +72,27 @@ set_output_delay {*}$outside -max 4000 $register_outputs
 set_output_delay {*}$outside -min 0 $register_outputs
 
 # scan ports, each in the clock of its chain
+# the tester takes 4 ns each way in shift. In the other modes, where the core chains share the core clock,
+# the ports keep the north interface's 500 ps.
+set scan_outside [expr {$mode eq "shift" ? 4000 : 500}]
 foreach index {0 1 2 3 4 5 6 7 8} clock {rx_clk tx_clk mgmt_clk core_clk core_clk core_clk core_clk core_clk core_clk} {
   set outside [at_mean_arrival $clock]
-  set_input_delay {*}$outside -max 500 [get_ports "scan_in\[$index\]"]
+  set_input_delay {*}$outside -max $scan_outside [get_ports "scan_in\[$index\]"]
   set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$index\]"]
-  set_output_delay {*}$outside -max 500 [get_ports "scan_out\[$index\]"]
+  set_output_delay {*}$outside -max $scan_outside [get_ports "scan_out\[$index\]"]
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$index\]"]
 }
 
 # scan enable and test mode
 # both settle a whole shift cycle before a capture edge. In the flow, where case analysis does not hold them,
-# their trees to every scan flop, clock gate and reset synchronizer get the 10 ns shift cycle, nine core periods.
+# their trees to every scan flop, clock gate, reset synchronizer and gated handshake output get the 10 ns shift
+# cycle. A bound from the ports is used rather than a multicycle path, since it also takes precedence over the
+# crossing bounds below, which would otherwise give a core_clk port one core period into every other domain.
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
 if {$mode eq "flow"} {
-  set_multicycle_path -setup 9 -from [get_ports {scan_en test_mode}]
-  set_multicycle_path -hold 8 -from [get_ports {scan_en test_mode}]
+  set_max_delay 10000 -from [get_ports {scan_en test_mode}]
 }
 
 # resets

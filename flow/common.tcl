@@ -5,14 +5,15 @@ source flow/levels/$level.tcl
 set_thread_count $::env(NUM_THREADS)
 source $platform/liberty_suppressions.tcl
 
-# kit views, slow corner
+# kit views, one corner a session: the slow one, or the one that a view is written for
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach vt {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
   }
 }
 
@@ -20,10 +21,10 @@ foreach vt {LVT RVT SLVT} {
 foreach master [concat $sram_masters $black_boxes] {
   if {$master in {front_end bank_slice}} {
     read_lef $::env(BUILD_DIR)/$master/views/$master.lef
-    read_liberty $::env(BUILD_DIR)/$master/views/${master}_ss.lib
+    read_liberty $::env(BUILD_DIR)/$master/views/${master}_[string tolower $corner].lib
   } elseif {[string match serdes_* $master]} {
     read_lef views/$master.lef
-    read_liberty views/${master}_ss.lib
+    read_liberty views/${master}_[string tolower $corner].lib
   } else {
     read_lef $platform/lef/$master.lef
     read_liberty $platform/lib/NLDM/$master.lib

@@ -19,24 +19,101 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# top straps over everything
-# M7 lands on the partitions' M6 pins. M8 and M9 feed the PHYs' supply bars and are the only straps over them,
-# since the PHYs carry an M7 obstruction. The cut pitches keep the V6 and V8 arrays at the deck's spacing.
+# SRAM supply pins on M4, under the M5 straps
+set srams [lsort -unique [lmap cell [get_cells -quiet -filter "ref_name =~ fake*"] {get_property $cell ref_name}]]
+if {[llength $srams]} {
+  define_pdn_grid -name srams -voltage_domains CORE -macro -cells $srams -halo {0 0 0 0}
+  add_pdn_connect -grid srams -layers {M4 M5}
+}
+
 if {$level eq "lab_top"} {
+  # the PHY's supply bars on M8 and M9: their width, pitch, the gap from VDD to VSS, and the centre of a VDD bar
+  proc bars {layer} {
+    set phy [lindex [get_cells -filter "ref_name =~ serdes_*"] 0]
+    set inst [[ord::get_db_block] findInst [get_name $phy]]
+    set core [[ord::get_db_block] getCoreArea]
+    set horizontal [expr {$layer eq "M8"}]
+    foreach net {VDD VSS} {
+      set edges {}
+      foreach mpin [[[$inst getMaster] findMTerm $net] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[[$box getTechLayer] getName] ne $layer} continue
+          set place [$inst getBBox]
+          if {$horizontal} {
+            lappend edges [list [expr {[$place yMin] + [$box yMin]}] [$box getDY]]
+          } elseif {[$inst getOrient] eq "MY"} {
+            lappend edges [list [expr {[$place xMax] - [$box xMax]}] [$box getDX]]
+          } else {
+            lappend edges [list [expr {[$place xMin] + [$box xMin]}] [$box getDX]]
+          }
+        }
+      }
+      dict set found $net [lsort -integer -index 0 $edges]
+    }
+    lassign [lindex [dict get $found VDD] 0] first width
+    set pitch [expr {[lindex [dict get $found VDD] 1 0] - $first}]
+    set gap [expr {[lindex [dict get $found VSS] 0 0] - $first - $width}]
+    if {$gap < 0} {
+      set gap [expr {$gap + $pitch}]
+    }
+    set origin [expr {$horizontal ? [$core yMin] : [$core xMin]}]
+    set offset [expr {($first + $width / 2 - $origin) % $pitch}]
+    return [lmap value [list $width $pitch $gap $offset] {ord::dbu_to_microns $value}]
+  }
+
+  # top straps
+  # M7 runs over everything and lands on the partitions' M6 pins. M8 and M9 lie exactly on the PHYs' supply bars,
+  # so that the only straps over a PHY are those that feed it. M7 stops at the PHYs' obstructions.
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch $strap_pitch_m7 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $strap_pitch_m8 -offset 5.0 -extend_to_boundary
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $strap_pitch_m9 -offset 5.0 -extend_to_boundary
+  lassign [bars M8] width pitch gap offset
+  add_pdn_stripe -grid core -layer M8 -width $width -spacing $gap -pitch $pitch -offset $offset -starts_with POWER -extend_to_boundary
+  lassign [bars M9] width pitch gap offset
+  add_pdn_stripe -grid core -layer M9 -width $width -spacing $gap -pitch $pitch -offset $offset -starts_with POWER -extend_to_boundary
+
+  # cut pitches keep the V6 and V8 arrays at the deck's spacing
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {front_end bank_slice} -halo {0 0 0 0}
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
-
-  define_pdn_grid -name phys -voltage_domains CORE -macro -cells {serdes_rx_phy serdes_tx_phy} -halo {0 0 0 0}
-  add_pdn_connect -grid phys -layers {M8 M9} -cut_pitch 0.114
 }
 
 pdngen
+
+# straps across the PHYs
+# pdngen stops the top straps short of a macro that has pins on their layer. Every M8 and M9 strap already lies on
+# a PHY supply bar, so each bar is covered by a strap of its own net, long enough to overlap the cut ends.
+if {$level eq "lab_top"} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set reach [ord::microns_to_dbu 4.0]
+  foreach phy [get_cells -filter "ref_name =~ serdes_*"] {
+    set inst [$block findInst [get_name $phy]]
+    set place [$inst getBBox]
+    foreach net {VDD VSS} {
+      set wire [odb::dbSWire_create [$block findNet $net] ROUTED]
+      foreach mpin [[[$inst getMaster] findMTerm $net] getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          if {[$layer getName] eq "M8"} {
+            set y1 [expr {[$place yMin] + [$box yMin]}]
+            set y2 [expr {[$place yMin] + [$box yMax]}]
+            set x1 [expr {max([$place xMin] - $reach, [$die xMin])}]
+            set x2 [expr {min([$place xMax] + $reach, [$die xMax])}]
+          } elseif {[$layer getName] eq "M9"} {
+            set x1 [expr {[$inst getOrient] eq "MY" ? [$place xMax] - [$box xMax] : [$place xMin] + [$box xMin]}]
+            set x2 [expr {$x1 + [$box getDX]}]
+            set y1 [expr {[$place yMin] - $reach}]
+            set y2 [expr {[$place yMax] + $reach}]
+          } else {
+            continue
+          }
+          odb::dbSBox_create $wire $layer $x1 $y1 $x2 $y2 STRIPE
+        }
+      }
+    }
+  }
+}
 
 write_stage 2_3_pdn

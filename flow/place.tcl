@@ -46,8 +46,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict incr flavors $flavor
   }
 }
+set die [[ord::get_db_block] getDieArea]
 set core [[ord::get_db_block] getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($db_units * $db_units)}]
+puts $report [format "die %.3f x %.3f um, core %.3f x %.3f um" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] \
+  [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]]]
 puts $report "cells $cells"
 dict for {flavor count} $flavors {
   puts $report [format "vt %-2s %6d %5.1f%%" $flavor $count [expr {100.0 * $count / $cells}]]

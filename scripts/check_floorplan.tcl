@@ -91,6 +91,45 @@ foreach phy $phys {
   expect {$near == 0} "$near cells within $phy_keepout um of [$phy getName]"
 }
 
+# supply over the PHYs: only M8 and M9 straps, each on a supply bar of the PHY with the same net
+foreach phy $phys {
+  set box [$phy getBBox]
+  set bars {}
+  foreach mterm [[$phy getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach bar [$mpin getGeometry] {
+        set x1 [expr {[$phy getOrient] eq "MY" ? [$box xMax] - [$bar xMax] : [$box xMin] + [$bar xMin]}]
+        lappend bars [list [$mterm getName] [[$bar getTechLayer] getName] $x1 [expr {[$box yMin] + [$bar yMin]}] \
+          [expr {$x1 + [$bar getDX]}] [expr {[$box yMin] + [$bar yMax]}]]
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia]} continue
+        set x1 [expr {max([$shape xMin], [$box xMin])}]
+        set y1 [expr {max([$shape yMin], [$box yMin])}]
+        set x2 [expr {min([$shape xMax], [$box xMax])}]
+        set y2 [expr {min([$shape yMax], [$box yMax])}]
+        if {$x1 >= $x2 || $y1 >= $y2} continue
+        set layer [[$shape getTechLayer] getName]
+        set fed 0
+        foreach bar $bars {
+          lassign $bar name bar_layer bx1 by1 bx2 by2
+          if {$name eq [$net getName] && $bar_layer eq $layer && $x1 >= $bx1 && $x2 <= $bx2 && $y1 >= $by1 && $y2 <= $by2} {
+            set fed 1
+          }
+        }
+        expect {$fed} [format "%s strap on %s crosses %s at (%.2f, %.2f) off its supply bars" \
+          [$net getName] $layer [$phy getName] [microns $x1] [microns $y1]]
+      }
+    }
+  }
+}
+
 # channels between facing blocks: SRAMs in one column, partitions side by side
 proc gaps {insts axis} {
   set found {}
@@ -169,6 +208,23 @@ foreach net [$block getNets] {
 }
 
 # scan chains
+# repair may buffer a flop's output after stitching, so a scan input is traced back through buffers.
+proc unbuffered {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 set chained {}
 set file [open $chains_file]
 set chains {}
@@ -195,10 +251,10 @@ dict for {index entry} $chains {
     dict set chained $name $index
     set source [clock_source [$inst findITerm CLK]]
     expect {$source eq $domain} "chain $index ($domain) holds $name, clocked from $source"
-    expect {[[$inst findITerm SI] getNet] eq $previous} "chain $index is broken at $name"
+    expect {[unbuffered [[$inst findITerm SI] getNet]] eq $previous} "chain $index is broken at $name"
     set previous [[$inst findITerm QN] getNet]
   }
-  expect {[[$block findBTerm $scan_out] getNet] eq $previous} "chain $index does not reach $scan_out"
+  expect {[unbuffered [[$block findBTerm $scan_out] getNet]] eq $previous} "chain $index does not reach $scan_out"
 }
 foreach inst [$block getInsts] {
   if {[regexp {^SDFH} [[$inst getMaster] getName]]} {

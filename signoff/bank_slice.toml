@@ -16,3 +16,15 @@ sdc = ["constraints/bank_slice.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
+
+# every port is registered inside, so the top's wiring and the far register take 861 ps of the core period
+[[timing.port]]
+name = ["scan_en"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.861]
+output_ns = [0.0, 0.861]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

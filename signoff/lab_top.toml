@@ -37,3 +37,39 @@ name = "serdes_tx_phy"
 lef = "views/serdes_tx_phy.lef"
 lib = { slow = "views/serdes_tx_phy_ss.lib", typical = "views/serdes_tx_phy_tt.lib", fast = "views/serdes_tx_phy_ff.lib" }
 model = ["tb/serdes_tx_phy_model.sv"]
+
+# scan ports in the clock of their chain: 4 ns outside in shift, the north interface's 500 ps in func
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# constant within each mode
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# partitions, by the views that the flow writes from each placed partition
+[[macro]]
+name = "front_end"
+lef = "build/front_end/views/front_end.lef"
+lib = { slow = "build/front_end/views/front_end_ss.lib", typical = "build/front_end/views/front_end_tt.lib", fast = "build/front_end/views/front_end_ff.lib" }
+gds = "build/front_end/6_final.gds"
+
+[[macro]]
+name = "bank_slice"
+lef = "build/bank_slice/views/bank_slice.lef"
+lib = { slow = "build/bank_slice/views/bank_slice_ss.lib", typical = "build/bank_slice/views/bank_slice_tt.lib", fast = "build/bank_slice/views/bank_slice_ff.lib" }
+gds = "build/bank_slice/6_final.gds"

@@ -27,8 +27,8 @@ set south_banks {u_bank2 u_bank3}
 set pin_groups {
   {left 0.01 0.12 {rx_clk rx_rst_n}}
   {right 0.01 0.12 {tx_clk tx_rst_n}}
-  {top 0.12 0.24 {mem_req_*}}
-  {top 0.90 0.985 {mem_rsp_*}}
+  {top 0.125 0.225 {mem_req_*}}
+  {top 0.85 0.905 {mem_rsp_*}}
   {bottom 0.12 0.40 {reg_* mgmt_clk mgmt_rst_n}}
   {bottom 0.40 0.60 {core_clk core_rst_n scan_en test_mode scan_in* scan_out*}}
 }
@@ -37,8 +37,6 @@ set pin_groups {
 set strap_pitch_m5 5.4
 set strap_pitch_m6 5.4
 set strap_pitch_m7 10.8
-set strap_pitch_m8 20.0
-set strap_pitch_m9 20.0
 
 # placement
 set place_density 0.60
