@@ -826,10 +826,11 @@ for them.
 Floorplan
 =========
 
-The figures below are those of the first floorplan, from an assumed 0.17 um2
-per placed cell, and are replaced by figures from the first synthesis. The
-``front_end`` column takes its width from the synthesized area at the chosen
-``HAZARD_ENTRIES``, and its utilization is also checked at 32 and 64 entries.
+The floorplan below is the one placed in run P2 (``runs/runs.rst``), with the
+partitions sized from their first synthesis. The first floorplan of the
+architecture, from an assumed 0.17 um2 per placed cell, put the die at about
+412 x 212 um, and the synthesized areas moved it little. Coordinates are those
+of the top's die (407.16 x 217.08 um, core inset 1.08 um).
 
 .. list-table::
    :header-rows: 1
@@ -839,52 +840,107 @@ per placed cell, and are replaced by figures from the first synthesis. The
      - y (um)
      - contents
    * - RX PHY
-     - 0 to 30
-     - centred, 150 tall
-     - ``u_rx_phy``, 6 um cell keep-out
+     - 1.08 to 31.08
+     - 33.50 to 183.50
+     - ``u_rx_phy`` (R0), 6 um cell keep-out
    * - RX column
-     - 36 to 48
-     - full height
-     - ``rx_fifo`` write side, ``rx_clk`` tree
-   * - ``front_end``
-     - 48 to 88
+     - 37.08 to 49.25
      - full core height
-     - 7,800 um2 at 54%
+     - ``rx_fifo``, reset synchronizers, ``rx_clk`` tree
+   * - ``front_end``
+     - 49.25 to 95.04
+     - 8.64 to 210.06
+     - ``u_front_end`` (R0), 45.79 x 201.42 um
    * - bank row north
-     - 92 to 218, 222 to 348
-     - spine top to north strip
-     - ``u_bank0``, ``u_bank1``, R0, pins on the south edge
+     - 99.36 to 218.16, 222.48 to 341.28
+     - 118.80 to 209.52
+     - ``u_bank0``, ``u_bank1`` (R0, pins south), 118.80 x 90.72 um each
    * - spine band
-     - 92 to 348
-     - 20 um at mid-height
-     - taps, about 363 west-to-east signals on half the M4 and M6 tracks
+     - 99.36 to 341.28
+     - 98.28 to 118.80
+     - both ``spine_stage`` taps and the bus wiring
    * - bank row south
-     - 92 to 218, 222 to 348
-     - south strip to spine
-     - ``u_bank2``, ``u_bank3``, MX, pins on the north edge
+     - as north
+     - 7.56 to 98.28
+     - ``u_bank2``, ``u_bank3`` (MX, pins north)
    * - reorder region
-     - 352 to 376
-     - full height
-     - reorder buffer macros in one column with pins west,
-       ``resp_encoder``, ``tx_fifo``, ``mem_rsp_*`` slices
+     - 341.28 to 370.08
+     - full core height
+     - three ``fakeregfile_128x64`` at x 361.58 (R0, pins west),
+       ``reorder_buffer``, ``resp_encoder``, ``tx_fifo``
    * - TX PHY
-     - 382 to 412
-     - centred, 150 tall
-     - ``u_tx_phy``, 6 um cell keep-out
+     - 376.08 to 406.08
+     - 33.50 to 183.50
+     - ``u_tx_phy`` (R0), 6 um cell keep-out
    * - north and south strips
      - full width
-     - 6 um each
-     - port buffers, ``mem_slice``, ``reg_port``
+     - above 210.06, below 7.56
+     - port buffers, ``mem_slice`` (north), ``reg_port`` and ``csr_block``
+       (south)
 
-The die is about 412 x 212 um. Each bank slice is about 126 x 90 um (11,300
-um2 at 52%, its four SRAMs included), with two SRAMs stacked on its west edge
-(MY) and two on its east edge (R0), logic between them, and its pins on the
-spine edge, requests toward the west end and returns toward the east. The
-SRAMs have their pins on one edge on M4, so they are placed R0 or MY with that
-edge facing the logic and are never rotated. The 16-entry FIFOs raise the
-top's own count to about 17,000 cells, against the estimate of 13,000 in the
-requirements. Plain channels between partitions are 4 um, against a limit of
-12 um. The spine band is wider because it holds the taps' registers and the
-buses. M7 is vertical, so top signals cross a partition only north to south,
-and all west-to-east traffic runs in the spine band. No signal is routed over
-a PHY.
+Each bank slice holds its four SRAMs in two columns, one 64-bit half of the
+row on each side (west column MY, east column R0, pins facing the logic), and
+its pins on the spine edge. The SRAMs have their pins on one edge on M4, so
+they are never rotated. ``front_end`` keeps its two ``fakeregfile_64x64``
+stacked against its east edge (R0), next to the spine pins. Channels between
+partitions are 4.32 um, against a limit of 12 um. The spine band is 20.52 um
+because it holds the taps' registers and the buses. M7 is vertical, so top
+signals cross a partition only north to south, and all west-to-east traffic
+runs in the spine band. No signal is routed over a PHY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - utilization at floorplan
+     - target
+   * - ``bank_slice``
+     - 118.80 x 90.72
+     - 51.9%
+     - 52%
+   * - ``front_end`` (64 entries)
+     - 45.79 x 201.42
+     - 53.7%
+     - 54%
+   * - ``front_end`` (32 entries, ``make size-front_end``)
+     - 39.31 wide
+     - 54% by construction
+     - 54%
+
+Cell counts
+-----------
+
+The requirements estimate 18,000 cells for a bank slice, 22,000 for
+``front_end`` and 13,000 for the top's own logic, about 107,000 in all.
+``HAZARD_ENTRIES`` is set to 64, the end of the accepted range that comes
+nearest that total. The placed counts of run P2 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - placed (P2)
+   * - ``bank_slice`` (each of four)
+     - 18,000
+     - 11,284
+   * - ``front_end``
+     - 22,000
+     - 21,391
+   * - ``lab_top`` own cells
+     - 13,000
+     - 37,871
+   * - all levels
+     - about 107,000
+     - 104,398
+
+The total is within 3% of the estimate, but its split differs. The two
+clock-domain FIFOs hold 16 words of 256 bits in flops, 4,096 flops each plus
+their read multiplexers, and with ``reorder_buffer``, the spine taps and the
+encoder they bring the top to about 38,000 cells. A bank slice needs only its
+request queue, return buffer and merge, about 11,300 cells. The planned sizes
+of this specification are therefore 11,300 cells for a bank slice, 21,400 for
+``front_end`` and 38,000 for the top. The top's count stays within the limit
+of 1.5 times its locked figure of 26,000 cells at synthesis (35,300 cells
+without buffers and ties).

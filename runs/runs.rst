@@ -1,0 +1,116 @@
+====
+Runs
+====
+
+Every flow run that decided something, with the figures of its last stage.
+Slack is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, 5% OCV
+derates, the 35 ps setup uncertainty and the SRAM and PHY derates, as the flow
+reports it after detailed placement. Hold, global-route overflow and DRC are
+not reached yet by any run. Area is the standard-cell area after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+     - record
+   * - P0
+     - ``front_end`` (48 entries)
+     - detailed placement
+     - -130
+     - not kept
+     - not run
+     - not run
+     - not run
+     - about 20,800
+     - not kept
+     - ``p0_scan_enable.rst``
+   * - P1
+     - ``front_end`` (48 entries)
+     - detailed placement
+     - +50.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 20,804
+     - not kept
+     - ``p0_scan_enable.rst``
+   * - P1
+     - ``bank_slice``
+     - detailed placement
+     - +51.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 11,284
+     - 2,175 at floorplan
+     -
+   * - P2a
+     - ``lab_top``
+     - detailed placement
+     - -3,010
+     - -708,693
+     - not run
+     - not run
+     - not run
+     - 38,143
+     - not kept
+     - ``p2_top_first.rst``
+   * - P2
+     - ``lab_top``
+     - detailed placement
+     - +83.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 37,871
+     - 5,440 at floorplan
+     - ``p2_top_first.rst``
+   * - P2
+     - ``front_end`` (64 entries)
+     - detailed placement
+     - +39.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 21,391
+     - 3,644 at floorplan
+     -
+   * - P2
+     - ``bank_slice``
+     - detailed placement
+     - +51.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 11,284
+     - 2,175 at floorplan
+     -
+   * - S32, S64
+     - ``front_end`` synthesis at 32 and 64 entries
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 17,062 and 20,663
+     - column 39.31 and 45.79 um wide at 54%
+     - 
+
+Layout pictures of run P2: ``lab_top_place.png``, ``front_end_place.png`` and
+``bank_slice_place.png`` in this folder (outlines of macros and placed cells,
+drawn by ``flow/image.py``).
