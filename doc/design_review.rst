@@ -187,9 +187,11 @@ Second review
        side's synchronizer. The core toggles are cleared and the mgmt side's
        are not, so the last access is performed again.
      - medium
-     - The side that was reset holds a request level until the other side
-       acknowledges it, so a reset of any length clears both toggles and no
-       access is repeated.
+     - The side that was reset stretches its reset into a flush level long
+       enough for the slower side to see it (128 ``core_clk`` cycles on the
+       core side). The other side clears its toggle while it sees the level,
+       and neither side starts an access until both levels have fallen, so a
+       reset of any length clears both toggles and no access is repeated.
      - ``test=resets`` (a short core reset after an odd number of accesses,
        then an access)
    * - S-6
@@ -203,3 +205,38 @@ Second review
        only forces the handshake outputs low.
      - ``test=resets`` (tx reset in mid-traffic); the crossing check of
        sign-off at ``lab_top``
+
+Found during implementation
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F-1
+     - W1 writes X into entry e. W2, a write to X, is compared in the cycle
+       that e is freed and waits at dispatch. It is then given e, sets e's
+       youngest flag and clears it again as the older entry of X, so a later
+       read of X misses W2.
+     - medium
+     - A write that waited keeps its stage 3 match, and when it is given the
+       entry that it matched, the allocation wins over the clear.
+     - dispatch model in ``make model`` (counterexample kept as
+       ``tests/cases/model_held_write_entry.txt``)
+   * - F-2
+     - With 64 hazard entries, at most about 40 writes can be in flight: the
+       external queue holds 16, one bank holds 16 before dispatch stalls on
+       its credits, and the other banks drain faster than commands arrive.
+       The allocator takes the lowest idle entry, so entries above about 40
+       are never used, and faults in their logic cannot be seen at the ports.
+     - low
+     - None yet. A deeper external queue (48 entries) would let external
+       writes held by the controller use the whole table and absorb longer
+       controller stalls. The value 64 comes from the cell-count target.
+     - ``signoff run signoff/front_end.toml --only mutants`` (survivors in
+       unreachable entries)

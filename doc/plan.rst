@@ -594,9 +594,41 @@ reset side clears its own pointers from the fifth cycle of the stretch, when
 the other side has stopped reading them. Neither side moves a word while
 either level is seen, so a reset edge near a clock edge cannot load part of a
 pointer. ``rx_pause`` stays high, and ``tx_valid`` low, until both sides of
-their FIFO run again. The register port cannot use a stretch, because
-``mgmt_clk`` is nine times slower than ``core_clk``, and uses the handshake
-below.
+their FIFO run again.
+
+The register port uses the same scheme with a longer stretch on the core
+side, because ``mgmt_clk`` is about nine times slower than ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - flush level held after the reset ends
+     - own toggle cleared from
+     - holds while
+   * - FIFO, either side
+     - 8 cycles of its own clock
+     - the fifth cycle
+     - the two clocks are within a factor of two
+   * - register port, core side (``csr_block``)
+     - 128 ``core_clk`` cycles
+     - the 64th cycle
+     - ``mgmt_clk`` is faster than 42 MHz
+   * - register port, mgmt side (``reg_port``)
+     - 8 ``mgmt_clk`` cycles
+     - the fifth cycle
+     - always, at these frequencies
+
+The argument is the same for every pair of sides. A pointer or toggle changes
+other than by its own increment only while the other side is stopped: the
+other side stops within three of its own cycles of the level rising, and the
+reset side clears at least two cycles after that. Each side runs again only
+one cycle after it sees the other side's level fall, which is after the other
+side's clear is visible. No state of this exchange survives a reset, so any
+number, order or length of resets leaves both pointers or both toggles at
+zero before either side moves. An earlier scheme, in which each side held a
+request level until the other confirmed it, failed when a side was reset
+again while the other side's confirmation was still high.
 
 Register port handshake
 -----------------------
@@ -607,16 +639,11 @@ through a ``sync_cell``, performs the access, holds the read data and error,
 and toggles its acknowledge toggle. The mgmt side sees that toggle through a
 ``sync_cell`` and pulses ``reg_ack`` for one ``mgmt_clk`` cycle with
 ``reg_rdata`` and ``reg_error``. The cycle rules of ``reg_req`` and
-``reg_ack`` are given in *LAB interface*.
-
-After a reset of either side, that side holds a reset request level high
-until the other side confirms it through its own level, then drops it and
-waits until the confirmation falls. The other side clears its toggle while it
-confirms. Neither side runs an access until both handshakes are complete, so
-a reset of any length on either side leaves both toggles at zero and no
-access is performed or repeated. When the mgmt side sees the core side's
-request while an access is in progress, it ends that access with ``reg_ack``
-and ``reg_error``.
+``reg_ack`` are given in *LAB interface*. When the mgmt side sees the core
+side's flush level while an access is in progress, it ends that access with
+``reg_ack`` and ``reg_error``. Neither side starts an access while either
+flush level is seen, so a short core reset leaves both toggles at zero and no
+access is performed twice.
 
 Clock-domain FIFOs
 ==================
