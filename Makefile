@@ -18,7 +18,7 @@ PHY_VIEWS = $(sort $(wildcard views/serdes_*))
 
 -include model/model.mk
 
-.PHONY: all place ci-flow check-floorplan check-floorplan-bad size-front_end clean-flow FORCE
+.PHONY: all ci place ci-flow check-floorplan check-floorplan-bad size-front_end clean-flow FORCE
 all: place
 place: $(foreach level,$(LEVELS),place-$(level))
 
@@ -127,3 +127,9 @@ clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level))
 
 FORCE:
+
+include scripts/checks.mk
+
+# the checks of a landing, as .ci/run calls them
+ci:
+	bash scripts/ci.sh

@@ -1,11 +1,11 @@
 #!/bin/bash
-# runs every CI step, counts them, and fails if any step fails
+# every check of a landing; the sign-off function checks run beside the flow
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=""
+rm -f build/ci/*.result
+threads=${CI_FLOW_THREADS:-8}
+jobs=${CI_SIGNOFF_JOBS:-4}
 
 step() {
     local name=$1
@@ -13,38 +13,49 @@ step() {
     local log=build/ci/$name.log
     local start=$SECONDS
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
+        echo "ok $((SECONDS - start))" > build/ci/$name.result
         echo "ok    $name ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures="$failures $name"
+        echo "FAIL $((SECONDS - start))" > build/ci/$name.result
         echo "FAIL  $name ($((SECONDS - start)) s)"
-        tail -n 40 "$log"
+        tail -n 30 "$log"
     fi
 }
 
-# signoff exits 0 on OPEN and PARTIAL, so a step also needs the verdict line
+# signoff exits 0 on OPEN and PARTIAL, so the verdict line is read too
 verdict() {
-    local log=$1
-    shift
-    "$@" | tee "$log.out"
-    local status=${PIPESTATUS[0]}
-    [ "$status" -eq 0 ] || return "$status"
-    tail -n 1 "$log.out" | grep -Eq 'SIGNOFF (PASS|OPEN|PARTIAL)'
+    local out
+    out=$(mktemp -p build/ci verdict.XXXXXX)
+    "$@" > "$out" 2>&1
+    local status=$?
+    cat "$out"
+    [ "$status" -eq 0 ] && tail -n 1 "$out" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+function_checks() {
+    step signoff-lock signoff lock
+    step signoff-lab-top verdict signoff run signoff/lab_top.toml -j "$jobs" --out build/signoff/ci_lab_top --only lock,design,bench,mutants
+    step signoff-front-end verdict signoff run signoff/front_end.toml -j "$jobs" --out build/signoff/ci_front_end --only design,bench,mutants
+    step signoff-bank-slice verdict signoff run signoff/bank_slice.toml -j "$jobs" --out build/signoff/ci_bank_slice --only design,bench,mutants
+}
+
+flow_checks() {
+    step flow-front-end make NUM_THREADS="$threads" ci-flow
+    step early-front-end verdict signoff run signoff/front_end.toml --early build/front_end/3_2_scan_stitch.odb --out build/signoff/ci_front_end.early
+    step check-floorplan make NUM_THREADS="$threads" check-floorplan
+    step check-floorplan-bad make NUM_THREADS="$threads" check-floorplan-bad
+    step early-bank-slice verdict signoff run signoff/bank_slice.toml --early build/bank_slice/3_3_place.odb --out build/signoff/ci_bank_slice.early
+    step early-lab-top verdict signoff run signoff/lab_top.toml --early build/lab_top/3_3_place.odb --out build/signoff/ci_lab_top.early
 }
 
 step model-selftest python3 model/lab_model.py --self-test
-step signoff-lock signoff lock
-step signoff-top-function verdict build/ci/top-function signoff run signoff/lab_top.toml --only lock,design,bench,mutants
-step flow-front-end make ci-flow
-step check-floorplan make check-floorplan
-step check-floorplan-bad make check-floorplan-bad
-step early-front-end verdict build/ci/early-fe signoff run signoff/front_end.toml --early build/front_end/3_1_place_gp.odb
-step synth-bank-slice make synth-bank_slice
-step early-bank-slice verdict build/ci/early-bank signoff run signoff/bank_slice.toml --early build/bank_slice/1_synth.v
-step synth-lab-top make synth-lab_top
-step early-lab-top verdict build/ci/early-top signoff run signoff/lab_top.toml --early build/lab_top/1_synth.v
+step xcheck-rtl make xcheck-rtl
+function_checks > build/ci/function.out 2>&1 &
+flow_checks
+wait
+cat build/ci/function.out
 
-echo "failed steps:${failures:- none}"
+passed=$(grep -l '^ok' build/ci/*.result | wc -l)
+failed=$(grep -l '^FAIL' build/ci/*.result | wc -l)
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

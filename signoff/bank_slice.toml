@@ -1,4 +1,4 @@
-include = "signoff/bank_slice.limits.toml"
+include = ["signoff/bank_slice.limits.toml", "signoff/macros.toml"]
 design = "designs/bank_slice.json"
 
 [files]
@@ -13,9 +13,6 @@ sdc = ["constraints/bank_slice.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/bank_slice.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
 
 # every port is registered inside, so the top's wiring and the far register take 861 ps of the core period
 [[timing.port]]

@@ -1,4 +1,4 @@
-include = "signoff/front_end.limits.toml"
+include = ["signoff/front_end.limits.toml", "signoff/macros.toml"]
 design = "designs/front_end.json"
 
 [files]
@@ -13,10 +13,6 @@ sdc = ["constraints/front_end.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/front_end.sdc"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.v"]
 
 # every port is registered inside, so the top's wiring and the far register take 861 ps of the core period
 [[timing.port]]

@@ -27,15 +27,15 @@ open items stand in `signoff/pending`.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS (placed, ideal clocks) | 900 MHz, WNS >= 0 | lab_top WNS_TOP, front_end WNS_FE, bank_slice WNS_BANK | run P2 |
-| placed cells, all levels | about 107,000 | CELLS_TOTAL | run P2 |
-| bank_slice cells | about 18,000 | CELLS_BANK | run P2 |
-| front_end cells (64 entries) | about 22,000 | CELLS_FE | run P2 |
-| lab_top own cells | about 13,000 | CELLS_TOP | run P2 |
-| utilization at floorplan | bank_slice 52%, front_end 54% | UTIL_BANK, UTIL_FE | run P2 |
-| SLVT share | at most 25% of cells | SLVT_ALL | run P2 |
-| sustained rate | 100% of PHY word cycles | RATE | `+test=workload` |
-| read latency, rx_fifo to tx_fifo | at most 16 core cycles | LATENCY | `+test=workload` |
+| core clock, setup at SS (placed, ideal clocks) | 900 MHz, WNS >= 0 | +83.9 ps (lab_top), +39.0 ps (front_end), +51.2 ps (bank_slice) | run P2 |
+| placed cells, all levels | about 107,000 | 104,398 | run P2 |
+| bank_slice cells | about 18,000 | 11,284 each | run P2 |
+| front_end cells (64 entries) | about 22,000 | 21,391 | run P2 |
+| lab_top own cells | about 13,000 | 37,871 (the 16-word FIFOs in flops; see doc/plan.rst, Cell counts) | run P2 |
+| utilization at floorplan | bank_slice 52%, front_end 54% | 51.9%, 53.7% | run P2 |
+| SLVT share | at most 25% of cells | 7.8% (lab_top 3.3%, front_end 8.3%, bank_slice 11.2%) | run P2 |
+| sustained rate | 100% of PHY word cycles | 100.0% | `+test=workload` |
+| read latency, rx_fifo to tx_fifo | at most 16 core cycles | 16 (15 by the pipeline table; the bench counts the later edge when a tx edge maps to two) | `+test=workload` |
 | flat setup and hold, both modes, extracted | met | not run | |
 | keep-outs and strap rule, routed top | hold | not run (not routed) | |
 | static IR drop per rail | 2% (0.3% per partition, 1.7% top) | not run | |
