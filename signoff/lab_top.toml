@@ -1,4 +1,4 @@
-include = "signoff/lab_top.limits.toml"
+include = ["signoff/lab_top.limits.toml", "signoff/macros.toml", "signoff/faults.toml"]
 design = "design.json"
 patience = 4
 
@@ -14,29 +14,6 @@ sdc = ["constraints/lab_top.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/lab_top.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "serdes_rx_phy"
-lef = "views/serdes_rx_phy.lef"
-lib = { slow = "views/serdes_rx_phy_ss.lib", typical = "views/serdes_rx_phy_tt.lib", fast = "views/serdes_rx_phy_ff.lib" }
-model = ["tb/serdes_rx_phy_model.sv"]
-
-[[macro]]
-name = "serdes_tx_phy"
-lef = "views/serdes_tx_phy.lef"
-lib = { slow = "views/serdes_tx_phy_ss.lib", typical = "views/serdes_tx_phy_tt.lib", fast = "views/serdes_tx_phy_ff.lib" }
-model = ["tb/serdes_tx_phy_model.sv"]
 
 # scan ports in the clock of their chain: 4 ns outside in shift, the north interface's 500 ps in func
 [[timing.port]]
