@@ -34,7 +34,7 @@ verdict() {
 
 function_checks() {
     step signoff-lock signoff lock
-    step signoff-lab-top verdict signoff run signoff/lab_top.toml -j "$jobs" --out build/signoff/ci_lab_top --only lock,design,bench,mutants
+    step signoff-lab-top verdict signoff run signoff/lab_top.toml -j "$jobs" --out build/signoff/ci_lab_top --only lock,design,bench,mutants,faults
     step signoff-front-end verdict signoff run signoff/front_end.toml -j "$jobs" --out build/signoff/ci_front_end --only design,bench,mutants
     step signoff-bank-slice verdict signoff run signoff/bank_slice.toml -j "$jobs" --out build/signoff/ci_bank_slice --only design,bench,mutants
 }
