@@ -91,6 +91,7 @@
     "plusargs": [
       "+test=workload",
       "+test=hazards",
+      "+test=table",
       "+test=slots",
       "+test=external",
       "+test=stall",

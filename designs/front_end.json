@@ -59,6 +59,7 @@
     "plusargs": [
       "+test=workload",
       "+test=hazards",
+      "+test=table",
       "+test=slots",
       "+test=external",
       "+test=stall",

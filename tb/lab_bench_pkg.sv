@@ -30,6 +30,7 @@ package lab_bench_pkg;
 
   // dram controller settings
   int dram_ready_pct = 100;
+  int dram_take_limit = -1;
   int dram_delay_min = 2;
   int dram_delay_max = 6;
   int dram_perform_pct = 80;
@@ -78,6 +79,7 @@ package lab_bench_pkg;
     int           reset_group;
     bit           must_lose;
     bit           may_forward;
+    bit           must_forward;
     longint       rx_edge_ps;
     longint       write_edge_ps;
     longint       reply_ps;
@@ -330,6 +332,7 @@ package lab_bench_pkg;
       c.reset_group = 0;
       c.must_lose = 0;
       c.may_forward = 0;
+      c.must_forward = 0;
       if (c.external && c.is_read && last_write_full.exists(c.addr)) begin
         c.may_forward = last_write_full[c.addr];
       end
@@ -429,6 +432,10 @@ package lab_bench_pkg;
         same = c.is_write == write && c.addr == addr;
         if (same && write) begin
           same = c.be == be && c.data == data;
+        end
+        if (same && c.must_forward) begin
+          fail($sformatf("read of %h (seq %0d tag %h) reached the controller while a full write to it was held",
+                         addr, c.seq, c.tag));
         end
         if (same) begin
           void'(ext_expect.pop_front());

@@ -118,6 +118,9 @@ module lab_tb;
     void'($value$plusargs("tx_period_ns=%f", tx_period_ns));
     void'($value$plusargs("mgmt_period_ns=%f", mgmt_period_ns));
     verbose = $test$plusargs("verbose");
+    if (test_name == "table") begin
+      watchdog_ns = 100000;
+    end
     core_period_ps = longint'(core_period_ns * 1000.0);
     rx_period_ps = longint'(rx_period_ns * 1000.0);
     tx_period_ps = longint'(tx_period_ns * 1000.0);
@@ -888,7 +891,113 @@ module lab_tb;
     $display("FIGURE read_latency_cycles %0d", latency_max);
   endtask
 
+  // protocol model cases
+  function automatic int write_with(logic [31:0] addr, logic [15:0] be);
+    return scoreboard::send_command(4'h2, addr, be, scoreboard::bench_data());
+  endfunction
+
+  task automatic expect_unanswered(int seq, string what);
+    if (commands.exists(seq) && commands[seq].reply_ps >= 0) begin
+      fail($sformatf("%s answered while its write was held", what));
+    end
+  endtask
+
+  task automatic expect_answered(int seq, string what);
+    longint start_ps;
+    start_ps = now_ps();
+    while (commands[seq].reply_ps < 0 && now_ps() - start_ps < 300 * core_period_ps) begin
+      core_cycles(1);
+    end
+    if (commands[seq].reply_ps < 0) begin
+      fail($sformatf("%s not answered while mem_req_ready was low", what));
+    end
+  endtask
+
+  // write and read of one address on consecutive words, seen only through the stage 3 bypass
+  task automatic case_bypass_write_read();
+    int first;
+    int seq;
+
+    hold_external(80, 1'b1);
+    void'(write_with(external(95), 16'h00ff));
+    seq = read(external(95));
+    wait_dispatch(20);
+    expect_unanswered(seq, "read after a held partial write");
+    dram_ready_pct = 100;
+    drain();
+
+    hold_external(84, 1'b1);
+    first = next_seq;
+    void'(full(external(96)));
+    seq = held_read(external(96), first);
+    expect_answered(seq, "read after a held full write");
+    dram_ready_pct = 100;
+    drain();
+
+    hold_external(88, 1'b1);
+    void'(full(external(97)));
+    void'(write_with(external(97), 16'hf0f0));
+    seq = read(external(97));
+    wait_dispatch(20);
+    expect_unanswered(seq, "read after a held full and partial write");
+    dram_ready_pct = 100;
+    drain();
+  endtask
+
+  // the held write's slot must keep its data while on-die writes take and free other entries
+  task automatic case_ext_early_free();
+    int taken;
+    hold_external(100);
+    taken = dram_requests;
+    void'(full(external(110)));
+    for (int i = 0; i < 3; i++) begin
+      void'(full(ondie(1, 40)));
+    end
+    wait_dispatch(20);
+    dram_ready_pct = 100;
+    while (dram_requests < taken + 5) begin
+      core_cycles(1);
+    end
+    void'(read(external(110)));
+    drain();
+  endtask
+
+  // the bank frees the first write at the edge at which the external write is allocated
+  task automatic case_free_same_edge();
+    for (int k = 0; k < 16; k++) begin
+      drain();
+      core_cycles(20);
+      void'(full(ondie(2, 41)));
+      scoreboard::send_idle(k);
+      void'(full(external(111 + k)));
+      void'(read(ondie(2, 41)));
+    end
+    drain();
+  endtask
+
+  // a write held at dispatch is given back the entry it matched and must stay the youngest
+  task automatic case_held_write_entry();
+    int first;
+    hold_external(130);
+    first = next_seq;
+    void'(full(external(140)));
+    for (int i = 0; i < 15; i++) begin
+      void'(full(external(141 + i)));
+    end
+    void'(full(external(140)));
+    void'(read(ondie(3, 42)));
+    void'(held_read(external(140), first));
+    wait_dispatch(20);
+    dram_ready_pct = 100;
+    drain();
+  endtask
+
   task automatic test_hazards();
+    case_bypass_write_read();
+    case_ext_early_free();
+    case_free_same_edge();
+    case_held_write_entry();
+
     dram_ready_pct = 70;
     dram_delay_min = 1;
     dram_delay_max = 16;
@@ -981,6 +1090,259 @@ module lab_tb;
       end
     end
     drain();
+  endtask
+
+  // the controller takes nothing, so every external write keeps its hazard entry
+  task automatic hold_external(int base, bit writes = 1'b0);
+    drain();
+    dram_ready_pct = 100;
+    core_cycles(40);
+    dram_ready_pct = 0;
+    core_cycles(2);
+    for (int i = 0; i < 4; i++) begin
+      if (writes) begin
+        void'(full(external(base + i)));
+      end else begin
+        void'(read(external(base + i)));
+      end
+    end
+  endtask
+
+  // every word delivered, or none for 200 cycles because dispatch waits for the controller
+  task automatic wait_dispatch(int cycles);
+    int waiting;
+    int still;
+    waiting = undelivered.size();
+    still = 0;
+    while (waiting > 0 && still < 200) begin
+      core_cycles(1);
+      still = undelivered.size() == waiting ? still + 1 : 0;
+      waiting = undelivered.size();
+    end
+    core_cycles(cycles);
+  endtask
+
+  task automatic release_external();
+    wait_dispatch(300);
+    dram_ready_pct = 100;
+    drain();
+  endtask
+
+  // a read that must come from the write buffer, because its full write is still in ext_queue. The held
+  // reads fill the reorder buffer, so the check is dropped once a held read could wait for a reorder entry.
+  function automatic int held_read(logic [31:0] addr, int first);
+    int seq;
+    seq = read(addr);
+    commands[seq].must_forward = seq - first < 120;
+    return seq;
+  endfunction
+
+  function automatic void forget_row(ref int rows[$], input int row);
+    foreach (rows[k]) begin
+      if (rows[k] == row) begin
+        rows.delete(k);
+        return;
+      end
+    end
+  endfunction
+
+  // segments of a round: a negative count is a run of external writes, a positive one a burst of writes
+  // to the bank with other commands in between, and a count above 100 a burst of partial writes alone.
+  task automatic table_round(int bank, int round, int segments[$], int ext_full_pct = 60);
+    logic [31:0] ext_full[$];
+    logic [31:0] ext_partial[$];
+    int          row_full[$];
+    int          row_partial[$];
+    int          recent[$];
+    int          ext_next;
+    int          row_next;
+    int          ext_budget;
+    int          first;
+
+    // mem_slice takes four requests and ext_queue sixteen, and one more would stall dispatch until release
+    ext_budget = 16;
+    foreach (segments[s]) begin
+      if (segments[s] < 0) begin
+        ext_budget += segments[s];
+      end
+    end
+
+    first = next_seq;
+    hold_external(1000 + 4 * round);
+    ext_next = 200 + 24 * round;
+    row_next = (round * 19) % 64;
+
+    foreach (segments[s]) begin
+      if (segments[s] < 0) begin
+        for (int i = 0; i < -segments[s]; i++) begin
+          logic [31:0] addr;
+          int          pick;
+          bit          rewrite;
+          rewrite = ext_full.size() > 1 && scoreboard::bench_chance(25);
+          if (rewrite) begin
+            pick = scoreboard::bench_below(ext_full.size());
+            addr = ext_full[pick];
+            ext_full.delete(pick);
+          end else begin
+            addr = external(ext_next);
+            ext_next++;
+          end
+          if (scoreboard::bench_chance(ext_full_pct)) begin
+            void'(full(addr));
+            ext_full.push_back(addr);
+            if (rewrite || scoreboard::bench_chance(30)) begin
+              void'(held_read(addr, first));
+            end
+          end else begin
+            void'(partial(addr));
+            ext_partial.push_back(addr);
+          end
+          if (ext_full.size() > 0 && scoreboard::bench_chance(30)) begin
+            void'(held_read(ext_full[scoreboard::bench_below(ext_full.size())], first));
+          end
+        end
+      end else if (segments[s] > 100) begin
+        for (int i = 0; i < segments[s] - 100; i++) begin
+          void'(partial(ondie(bank, row_next)));
+          row_partial.push_back(row_next);
+          recent.push_back(row_next);
+          row_next = (row_next + 1) % 64;
+        end
+      end else begin
+        for (int i = 0; i < segments[s]; i++) begin
+          int row;
+          int r;
+
+          // rewrite a row a few writes back, while its first write is still queued
+          if (recent.size() > 6 && scoreboard::bench_chance(30)) begin
+            row = recent[recent.size() - 3 - scoreboard::bench_below(4)];
+            forget_row(row_partial, row);
+            forget_row(row_full, row);
+            void'(full(ondie(bank, row)));
+            row_full.push_back(row);
+            void'(read(ondie(bank, row)));
+          end else begin
+            row = row_next;
+            row_next = (row_next + 1) % 64;
+            if (scoreboard::bench_chance(70)) begin
+              void'(partial(ondie(bank, row)));
+              row_partial.push_back(row);
+            end else begin
+              void'(full(ondie(bank, row)));
+              row_full.push_back(row);
+            end
+          end
+          recent.push_back(row);
+
+          // reads that hit a full write, and commands that match nothing
+          r = scoreboard::bench_below(100);
+          if (r < 12 && row_full.size() > 0) begin
+            void'(read(ondie(bank, row_full[scoreboard::bench_below(row_full.size())])));
+          end else if (r < 18) begin
+            void'(read(ondie((bank + 1 + scoreboard::bench_below(3)) % 4, 64 + scoreboard::bench_below(64))));
+          end else if (r < 22) begin
+            void'(full(ondie((bank + 1 + scoreboard::bench_below(3)) % 4, 64 + scoreboard::bench_below(64))));
+          end else if (r < 28 && ext_full.size() > 0) begin
+            void'(held_read(ext_full[scoreboard::bench_below(ext_full.size())], first));
+          end else if (r < 30 && ext_budget > 0) begin
+            void'(read(external(2000 + 8 * round + ext_budget)));
+            ext_budget--;
+          end
+        end
+      end
+    end
+
+    // reads that wait: partial writes to the bank, then those held for the controller
+    foreach (ext_full[k]) begin
+      void'(held_read(ext_full[k], first));
+    end
+    foreach (row_partial[k]) begin
+      void'(read(ondie(bank, row_partial[k])));
+    end
+    foreach (ext_partial[k]) begin
+      void'(read(ext_partial[k]));
+    end
+    release_external();
+  endtask
+
+  // an external write at the head of ext_queue, with mem_slice full, still holds its entry. The controller
+  // takes one request at a time, so that each of the last writes waits at the head in turn, and a read of
+  // the head must then be forwarded.
+  task automatic head_round(int bank, int round, int held, int burst, int heads);
+    logic [31:0] head[$];
+    int          first;
+    int          rows[$];
+    longint      start_ps;
+
+    first = next_seq;
+    hold_external(1000 + 4 * round);
+    for (int i = 0; i < held; i++) begin
+      void'(full(external(200 + 24 * round + i)));
+    end
+    for (int i = 0; i < burst + heads; i++) begin
+      rows.push_back((round * 19 + i) % 64);
+      void'(partial(ondie(bank, rows[i])));
+      if (i >= burst) begin
+        head.push_back(external(200 + 24 * round + held + i - burst));
+        void'(full(head[i - burst]));
+      end
+    end
+    wait_dispatch(100);
+
+    // mem_slice keeps the four requests ahead of the head
+    dram_take_limit = dram_requests + held;
+    dram_ready_pct = 100;
+    foreach (head[i]) begin
+      start_ps = now_ps();
+      while (dram_requests < dram_take_limit && now_ps() - start_ps < 1000000) begin
+        core_cycles(1);
+      end
+      if (dram_requests < dram_take_limit) begin
+        fail($sformatf("controller took %0d of %0d requests", dram_requests, dram_take_limit));
+      end
+      core_cycles(20);
+      void'(held_read(head[i], first));
+      core_cycles(20);
+      dram_take_limit++;
+    end
+    foreach (rows[i]) begin
+      void'(read(ondie(bank, rows[i])));
+    end
+    dram_take_limit = -1;
+    drain();
+  endtask
+
+  // entries in use are at most 16 external writes (ext_queue) and about 18 on-die writes: one bank's 16
+  // credits, because two banks busy with partial writes drain as fast as dispatch issues, and one or two
+  // writes performed but not yet freed. Entries 0 to 33 of the 64 are reached, the highest seldom.
+  // Each bank's first write into an entry is partial and is read back, because an entry whose free is
+  // lost stays valid and only a read that waits on it shows that.
+  task automatic test_table();
+    int patterns[7][$];
+
+    dram_delay_min = 1;
+    dram_delay_max = 12;
+    dram_perform_pct = 80;
+    for (int bank = 0; bank < 4; bank++) begin
+      table_round(bank, bank, '{140}, 0);
+      table_round(bank, 4 + bank, '{-16, 140}, 0);
+    end
+    preload(64);
+    drain();
+
+    patterns[0] = '{-14, 140, -2, 10};
+    patterns[1] = '{134, -4, 106, -4, 106, -4, 10};
+    patterns[2] = '{-6, 134, -4, 108, -4, 10};
+    patterns[3] = '{130, -14, 10};
+    patterns[4] = '{-15, 136, -1, 20};
+    patterns[5] = '{-14, 40};
+    patterns[6] = '{-12, 134, -1, 101, -1, 101, -1, 101, -1, 101, 10};
+    for (int round = 8; round < 36; round++) begin
+      table_round(round % 4, round, patterns[(round / 4 + round) % 7]);
+    end
+    for (int round = 36; round < 52; round++) begin
+      head_round(round % 4, round, 12 + 2 * (round % 2), 22 + 3 * ((round / 2) % 8), 4 - 2 * (round % 2));
+    end
   endtask
 
   task automatic test_slots();
@@ -1692,6 +2054,7 @@ module lab_tb;
     case (test_name)
       "workload": test_workload();
       "hazards": test_hazards();
+      "table": test_table();
       "slots": test_slots();
       "external": test_external();
       "stall": test_stall();
@@ -2019,6 +2382,9 @@ module dram_ctrl_model (
 
       #0.05;
       mem_req_ready = scoreboard::model_chance(dram_ready_pct);
+      if (dram_take_limit >= 0 && dram_requests >= dram_take_limit) begin
+        mem_req_ready = 1'b0;
+      end
       mem_rsp_valid = current_valid;
       if (current_valid) begin
         mem_rsp_id = current.id;
