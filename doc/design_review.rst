@@ -229,14 +229,15 @@ Found during implementation
      - dispatch model in ``make model`` (counterexample kept as
        ``tests/cases/model_held_write_entry.txt``)
    * - F-2
-     - With 64 hazard entries, at most about 40 writes can be in flight: the
-       external queue holds 16, one bank holds 16 before dispatch stalls on
-       its credits, and the other banks drain faster than commands arrive.
-       The allocator takes the lowest idle entry, so entries above about 40
-       are never used, and faults in their logic cannot be seen at the ports.
+     - With 64 hazard entries and an external queue of 16, at most about 34
+       writes can be in flight: the external queue holds 16, one bank holds
+       16 before dispatch stalls on its credits, and the other banks drain
+       faster than commands arrive. The allocator takes the lowest idle
+       entry, so entries above about 34 were never used, against the sizing
+       of the plan, and faults in their logic could not be seen at the ports.
      - low
-     - None yet. A deeper external queue (48 entries) would let external
-       writes held by the controller use the whole table and absorb longer
-       controller stalls. The value 64 comes from the cell-count target.
-     - ``signoff run signoff/front_end.toml --only mutants`` (survivors in
-       unreachable entries)
+     - ``ext_queue`` holds 48 requests, so external writes held by the
+       controller and one bank's 16 can use the whole table, and a longer
+       controller stall is absorbed before dispatch stops.
+     - ``+test=table`` (fills the table through each free source);
+       ``signoff run signoff/front_end.toml --only mutants``

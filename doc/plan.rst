@@ -411,7 +411,7 @@ protocol models*):
 External memory
 ===============
 
-``ext_queue`` holds external reads and writes in issue order. The write data
+``ext_queue`` holds up to 48 external reads and writes in issue order. The write data
 of an external write is read from the write buffer when the write reaches the
 head; a forwarded read has priority for the read port. ``mem_req_id`` carries
 the reorder buffer index. The DRAM controller must perform requests to one
@@ -693,27 +693,34 @@ An on-die write holds its hazard entry from its issue edge I until
 ``front_end`` has registered its bank's free. The bank writes the SRAM at I+4
 (tap 0) or I+5 (tap 1) for a full write, reports it at I+5 or I+6, and the
 entry is clear at I+7 or I+8. At one full write in every core cycle, at most
-eight entries are held by on-die writes. An external write holds its entry
+eight entries are held by on-die writes. A burst of partial writes to one bank
+holds at most that bank's 16 credits before dispatch stalls, because the other
+banks drain faster than commands arrive. An external write holds its entry
 until ``ext_queue`` passes it to ``mem_slice``, which takes at least three
-cycles and longer while the controller holds ``mem_req_ready`` low. The other
-entries absorb external writes that wait for the controller before a new write
-stalls dispatch.
+cycles and longer while the controller holds ``mem_req_ready`` low. The
+external queue is therefore sized so that writes waiting for the controller,
+together with one bank's 16, can use the whole table, and it absorbs a
+controller stall of about 48 external commands before dispatch stops.
 
 .. list-table::
    :header-rows: 1
 
    * - ``HAZARD_ENTRIES``
-     - on-die writes at the full rate
-     - external writes that can wait
+     - on-die writes, one bank bursting
+     - external writes that can wait (``ext_queue`` of 48)
    * - 32
-     - 8
-     - 24
-   * - 48 (first synthesis)
-     - 8
-     - 40
-   * - 64
-     - 8
-     - 56
+     - 16
+     - 16
+   * - 48
+     - 16
+     - 32
+   * - 64 (chosen)
+     - 16
+     - 48
+
+With the first external queue of 16 entries, at most about 34 entries could
+ever be in use, and the rest of a 64-entry table could never hold a write
+(review table, F-2).
 
 The final value is set from the synthesized cell count of ``front_end`` and
 the utilization of its column. The write buffer has 64 slots at any value,

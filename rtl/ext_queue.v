@@ -28,13 +28,13 @@ module ext_queue (
   output     [5:0]   free_slot
 );
 
-  localparam DEPTH = 16;
+  localparam DEPTH = 48;
 
-  reg  [3:0]          write_ptr;
-  reg  [3:0]          read_ptr;
-  reg  [4:0]          count;
+  reg  [5:0]          write_ptr;
+  reg  [5:0]          read_ptr;
+  reg  [5:0]          count;
   reg  [2:0]          credits;
-  reg  [3:0]          sent_ptr;
+  reg  [5:0]          sent_ptr;
   reg                 sent;
   reg                 sent_write;
   wire [62*DEPTH-1:0] stored;
@@ -69,7 +69,7 @@ module ext_queue (
   wire credit_open = credits != 3'd0 || mem_credit;
 
   // the forwarded read owns the buffer read port in its issue cycle
-  wire send = count != 5'd0 && credit_open && !(head_write && forward_read);
+  wire send = count != 6'd0 && credit_open && !(head_write && forward_read);
 
   assign read_enable = send & head_write;
   assign free_valid = read_enable;
@@ -77,17 +77,17 @@ module ext_queue (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= 4'd0;
-      read_ptr <= 4'd0;
-      count <= 5'd0;
+      write_ptr <= 6'd0;
+      read_ptr <= 6'd0;
+      count <= 6'd0;
       credits <= 3'd4;
       sent <= 1'b0;
     end else begin
       if (push)
-        write_ptr <= write_ptr + 4'd1;
+        write_ptr <= write_ptr == DEPTH - 1 ? 6'd0 : write_ptr + 6'd1;
       if (send)
-        read_ptr <= read_ptr + 4'd1;
-      count <= count + {4'd0, push} - {4'd0, send};
+        read_ptr <= read_ptr == DEPTH - 1 ? 6'd0 : read_ptr + 6'd1;
+      count <= count + {5'd0, push} - {5'd0, send};
       credits <= credits + {2'd0, mem_credit} - {2'd0, send};
       sent <= send;
     end
