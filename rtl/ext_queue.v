@@ -28,13 +28,13 @@ module ext_queue (
   output     [5:0]   free_slot
 );
 
-  localparam DEPTH = 48;
+  localparam DEPTH = 32;
 
-  reg  [5:0]          write_ptr;
-  reg  [5:0]          read_ptr;
+  reg  [4:0]          write_ptr;
+  reg  [4:0]          read_ptr;
   reg  [5:0]          count;
   reg  [2:0]          credits;
-  reg  [5:0]          sent_ptr;
+  reg  [4:0]          sent_ptr;
   reg                 sent;
   reg                 sent_write;
   wire [62*DEPTH-1:0] stored;
@@ -59,11 +59,26 @@ module ext_queue (
     end
   endgenerate
 
-  // head
-  wire head_write = stored[62 * read_ptr + 61];
+  // head and request selects, one and-or term per entry
+  reg  [6:0]  head_fields;
+  reg  [61:0] sent_fields;
+  integer     i;
+
+  always @* begin
+    head_fields = 7'd0;
+    sent_fields = 62'd0;
+    for (i = 0; i < DEPTH; i = i + 1) begin
+      if (read_ptr == i[4:0])
+        head_fields = head_fields | {stored[62 * i + 61], stored[62 * i + 55 +: 6]};
+      if (sent_ptr == i[4:0])
+        sent_fields = sent_fields | stored[62 * i +: 62];
+    end
+  end
+
+  wire head_write = head_fields[6];
 
   assign full = count == DEPTH;
-  assign read_slot = stored[62 * read_ptr + 55 +: 6];
+  assign read_slot = head_fields[5:0];
 
   // a returned credit is used in the cycle it arrives, which takes one cycle off the loop through mem_slice
   wire credit_open = credits != 3'd0 || mem_credit;
@@ -77,16 +92,16 @@ module ext_queue (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= 6'd0;
-      read_ptr <= 6'd0;
+      write_ptr <= 5'd0;
+      read_ptr <= 5'd0;
       count <= 6'd0;
       credits <= 3'd4;
       sent <= 1'b0;
     end else begin
       if (push)
-        write_ptr <= write_ptr == DEPTH - 1 ? 6'd0 : write_ptr + 6'd1;
+        write_ptr <= write_ptr + 5'd1;
       if (send)
-        read_ptr <= read_ptr == DEPTH - 1 ? 6'd0 : read_ptr + 6'd1;
+        read_ptr <= read_ptr + 5'd1;
       count <= count + {5'd0, push} - {5'd0, send};
       credits <= credits + {2'd0, mem_credit} - {2'd0, send};
       sent <= send;
@@ -99,8 +114,6 @@ module ext_queue (
   end
 
   // request register, one edge after the send so the buffer data lines up
-  wire [61:0] sent_fields = stored[62 * sent_ptr +: 62];
-
   always @(posedge clk) begin
     if (!rst_n)
       mreq_valid <= 1'b0;
