@@ -236,9 +236,8 @@ Found during implementation
        entry, so entries above about 34 were never used, against the sizing
        of the plan, and faults in their logic could not be seen at the ports.
      - low
-     - ``ext_queue`` holds 32 requests and ``HAZARD_ENTRIES`` is 48, so
-       external writes held by the controller and one bank's 16 can use the
-       whole table, and a longer controller stall is absorbed before
-       dispatch stops.
+     - ``ext_queue`` holds 48 requests, so external writes held by the
+       controller and one bank's 16 can use the whole 64-entry table, and a
+       longer controller stall is absorbed before dispatch stops.
      - ``+test=table`` (fills the table through each free source);
        ``signoff run signoff/front_end.toml --only mutants``

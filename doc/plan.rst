@@ -411,7 +411,7 @@ protocol models*):
 External memory
 ===============
 
-``ext_queue`` holds up to 32 external reads and writes in issue order. The write data
+``ext_queue`` holds up to 48 external reads and writes in issue order. The write data
 of an external write is read from the write buffer when the write reaches the
 head; a forwarded read has priority for the read port. ``mem_req_id`` carries
 the reorder buffer index. The DRAM controller must perform requests to one
@@ -698,30 +698,30 @@ holds at most that bank's 16 credits before dispatch stalls, because the other
 banks drain faster than commands arrive. An external write holds its entry
 until ``ext_queue`` passes it to ``mem_slice``, which takes at least three
 cycles and longer while the controller holds ``mem_req_ready`` low. The
-external queue holds 32 requests, so that writes waiting for the controller,
-together with one bank's 16, can use a table of 48 entries. It also absorbs a
-controller stall of 32 external commands before dispatch stops.
+external queue holds 48 requests, so that writes waiting for the controller,
+together with one bank's 16, can use every entry of a 64-entry table. It also
+absorbs a controller stall of 48 external commands before dispatch stops.
 
 .. list-table::
    :header-rows: 1
 
    * - ``HAZARD_ENTRIES``
-     - entries that can hold a write (one bank's 16 and the external queue's 32)
-     - placed cells in all
+     - ``ext_queue`` depth for every entry to be usable
+     - placed cells in all, estimated from synthesis
    * - 32
-     - 32
+     - 16
      - about 101,000
-   * - 48 (chosen)
+   * - 48
+     - 32
+     - about 104,000
+   * - 64 (chosen)
      - 48
-     - about 104,700
-   * - 64
-     - 48, so 16 entries would never hold a write
-     - about 108,300
+     - about 108,500
 
-``HAZARD_ENTRIES`` is 48, the largest value whose every entry can hold a
-write, and the one that comes nearest the requirement's 107,000 cells among
-those. With the first external queue of 16 entries and a 64-entry table, at
-most about 34 entries could ever be in use (review table, F-2).
+``HAZARD_ENTRIES`` is 64, the value that comes nearest the requirement's
+107,000 cells, with an external queue deep enough that every entry can hold a
+write. With the first external queue of 16 entries, at most about 34 entries
+of a 64-entry table could ever be in use (review table, F-2).
 
 The final value is set from the synthesized cell count of ``front_end`` and
 the utilization of its column. The write buffer has 64 slots at any value,

@@ -28,13 +28,13 @@ module ext_queue (
   output     [5:0]   free_slot
 );
 
-  localparam DEPTH = 32;
+  localparam DEPTH = 48;
 
-  reg  [4:0]          write_ptr;
-  reg  [4:0]          read_ptr;
+  reg  [5:0]          write_ptr;
+  reg  [5:0]          read_ptr;
   reg  [5:0]          count;
   reg  [2:0]          credits;
-  reg  [4:0]          sent_ptr;
+  reg  [5:0]          sent_ptr;
   reg                 sent;
   reg                 sent_write;
   wire [62*DEPTH-1:0] stored;
@@ -68,9 +68,9 @@ module ext_queue (
     head_fields = 7'd0;
     sent_fields = 62'd0;
     for (i = 0; i < DEPTH; i = i + 1) begin
-      if (read_ptr == i[4:0])
+      if (read_ptr == i[5:0])
         head_fields = head_fields | {stored[62 * i + 61], stored[62 * i + 55 +: 6]};
-      if (sent_ptr == i[4:0])
+      if (sent_ptr == i[5:0])
         sent_fields = sent_fields | stored[62 * i +: 62];
     end
   end
@@ -92,16 +92,16 @@ module ext_queue (
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= 5'd0;
-      read_ptr <= 5'd0;
+      write_ptr <= 6'd0;
+      read_ptr <= 6'd0;
       count <= 6'd0;
       credits <= 3'd4;
       sent <= 1'b0;
     end else begin
       if (push)
-        write_ptr <= write_ptr + 5'd1;
+        write_ptr <= write_ptr == DEPTH - 1 ? 6'd0 : write_ptr + 6'd1;
       if (send)
-        read_ptr <= read_ptr + 5'd1;
+        read_ptr <= read_ptr == DEPTH - 1 ? 6'd0 : read_ptr + 6'd1;
       count <= count + {5'd0, push} - {5'd0, send};
       credits <= credits + {2'd0, mem_credit} - {2'd0, send};
       sent <= send;

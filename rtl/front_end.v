@@ -1,5 +1,5 @@
 module front_end #(
-  parameter HAZARD_ENTRIES = 48
+  parameter HAZARD_ENTRIES = 64
 ) (
   input              core_clk,
   input              rst_n,
