@@ -1128,12 +1128,13 @@ module lab_tb;
     drain();
   endtask
 
-  // a read that must come from the write buffer, because its full write is still in ext_queue. The held
-  // reads fill the reorder buffer, so the check is dropped once a held read could wait for a reorder entry.
+  // a read that must come from the write buffer, because its full write is still in ext_queue. The reorder
+  // buffer fills behind the first command that waits for the controller (first, or -1 while there is none),
+  // so the check is dropped once a held read could wait for a reorder entry.
   function automatic int held_read(logic [31:0] addr, int first);
     int seq;
     seq = read(addr);
-    commands[seq].must_forward = seq - first < 120;
+    commands[seq].must_forward = first < 0 || seq - first < 120;
     return seq;
   endfunction
 
@@ -1146,8 +1147,40 @@ module lab_tb;
     end
   endfunction
 
+  // one external write of a round, sometimes to an address that already has a full write held
+  function automatic void table_ext_write(ref logic [31:0] ext_full[$], ref logic [31:0] ext_partial[$],
+                                          ref int ext_next, input int ext_full_pct, input int read_pct,
+                                          input int first);
+    logic [31:0] addr;
+    int          pick;
+    bit          rewrite;
+    rewrite = ext_full.size() > 1 && scoreboard::bench_chance(25);
+    if (rewrite) begin
+      pick = scoreboard::bench_below(ext_full.size());
+      addr = ext_full[pick];
+      ext_full.delete(pick);
+    end else begin
+      addr = external(ext_next);
+      ext_next++;
+    end
+    if (scoreboard::bench_chance(ext_full_pct)) begin
+      void'(full(addr));
+      ext_full.push_back(addr);
+      if (rewrite || scoreboard::bench_chance(read_pct)) begin
+        void'(held_read(addr, first));
+      end
+    end else begin
+      void'(partial(addr));
+      ext_partial.push_back(addr);
+    end
+    if (ext_full.size() > 0 && scoreboard::bench_chance(read_pct)) begin
+      void'(held_read(ext_full[scoreboard::bench_below(ext_full.size())], first));
+    end
+  endfunction
+
   // segments of a round: a negative count is a run of external writes, a positive one a burst of writes
-  // to the bank with other commands in between, and a count above 100 a burst of partial writes alone.
+  // to the bank with other commands in between, a count above 100 a burst of partial writes alone, and
+  // a count above 200 a burst of partial writes each followed by an external write.
   task automatic table_round(int bank, int round, int segments[$], int ext_full_pct = 60);
     logic [31:0] ext_full[$];
     logic [31:0] ext_partial[$];
@@ -1159,47 +1192,34 @@ module lab_tb;
     int          ext_budget;
     int          first;
 
-    // mem_slice takes four requests and ext_queue sixteen, and one more would stall dispatch until release
-    ext_budget = 16;
+    // mem_slice takes four requests and ext_queue 48, and one more would stall dispatch until release
+    ext_budget = 48;
     foreach (segments[s]) begin
       if (segments[s] < 0) begin
         ext_budget += segments[s];
+      end else if (segments[s] > 200) begin
+        ext_budget -= segments[s] - 200;
       end
     end
 
-    first = next_seq;
-    hold_external(1000 + 4 * round);
-    ext_next = 200 + 24 * round;
+    // writes fill mem_slice, so nothing waits in the reorder buffer until the first read for the controller
+    first = -1;
+    hold_external(1000 + 4 * round, 1'b1);
+    ext_next = 5000 + 64 * round;
     row_next = (round * 19) % 64;
 
     foreach (segments[s]) begin
       if (segments[s] < 0) begin
         for (int i = 0; i < -segments[s]; i++) begin
-          logic [31:0] addr;
-          int          pick;
-          bit          rewrite;
-          rewrite = ext_full.size() > 1 && scoreboard::bench_chance(25);
-          if (rewrite) begin
-            pick = scoreboard::bench_below(ext_full.size());
-            addr = ext_full[pick];
-            ext_full.delete(pick);
-          end else begin
-            addr = external(ext_next);
-            ext_next++;
-          end
-          if (scoreboard::bench_chance(ext_full_pct)) begin
-            void'(full(addr));
-            ext_full.push_back(addr);
-            if (rewrite || scoreboard::bench_chance(30)) begin
-              void'(held_read(addr, first));
-            end
-          end else begin
-            void'(partial(addr));
-            ext_partial.push_back(addr);
-          end
-          if (ext_full.size() > 0 && scoreboard::bench_chance(30)) begin
-            void'(held_read(ext_full[scoreboard::bench_below(ext_full.size())], first));
-          end
+          table_ext_write(ext_full, ext_partial, ext_next, ext_full_pct, 30, first);
+        end
+      end else if (segments[s] > 200) begin
+        for (int i = 0; i < segments[s] - 200; i++) begin
+          void'(partial(ondie(bank, row_next)));
+          row_partial.push_back(row_next);
+          recent.push_back(row_next);
+          row_next = (row_next + 1) % 64;
+          table_ext_write(ext_full, ext_partial, ext_next, ext_full_pct, 0, first);
         end
       end else if (segments[s] > 100) begin
         for (int i = 0; i < segments[s] - 100; i++) begin
@@ -1245,7 +1265,8 @@ module lab_tb;
           end else if (r < 28 && ext_full.size() > 0) begin
             void'(held_read(ext_full[scoreboard::bench_below(ext_full.size())], first));
           end else if (r < 30 && ext_budget > 0) begin
-            void'(read(external(2000 + 8 * round + ext_budget)));
+            first = first < 0 ? next_seq : first;
+            void'(read(external(20000 + 64 * round + ext_budget)));
             ext_budget--;
           end
         end
@@ -1312,20 +1333,25 @@ module lab_tb;
     drain();
   endtask
 
-  // entries in use are at most 16 external writes (ext_queue) and about 18 on-die writes: one bank's 16
+  // entries in use are at most 48 external writes (ext_queue) and about 18 on-die writes: one bank's 16
   // credits, because two banks busy with partial writes drain as fast as dispatch issues, and one or two
-  // writes performed but not yet freed. Entries 0 to 33 of the 64 are reached, the highest seldom.
+  // writes performed but not yet freed. That is more than the 64 entries, so every entry is reached.
+  // External writes ahead of a bank burst take the low entries and the bank the top ones. An external
+  // write right behind a bank write mostly takes the entry that the bank freed a cycle earlier, so the top
+  // entries get external writes mainly from one that waits for a full table. Entry 63 never holds one,
+  // because a freed bank entry below it is always open when an external write issues.
   // Each bank's first write into an entry is partial and is read back, because an entry whose free is
   // lost stays valid and only a read that waits on it shows that.
   task automatic test_table();
     int patterns[7][$];
+    int fills[4][$];
 
     dram_delay_min = 1;
     dram_delay_max = 12;
     dram_perform_pct = 80;
     for (int bank = 0; bank < 4; bank++) begin
       table_round(bank, bank, '{140}, 0);
-      table_round(bank, 4 + bank, '{-16, 140}, 0);
+      table_round(bank, 4 + bank, '{-48, 140}, 0);
     end
     preload(64);
     drain();
@@ -1340,7 +1366,21 @@ module lab_tb;
     for (int round = 8; round < 36; round++) begin
       table_round(round % 4, round, patterns[(round / 4 + round) % 7]);
     end
+
+    // external writes under, beside and over a bank burst
+    fills[0] = '{-48, 136, 10};
+    fills[1] = '{-32, 132, 216, 108};
+    fills[2] = '{-16, 132, 232, 108};
+    fills[3] = '{132, 248, 108};
     for (int round = 36; round < 52; round++) begin
+      table_round(round % 4, round, fills[(round / 4) % 4]);
+    end
+
+    // the last external writes wait for a full table and take the bank entries that free first
+    for (int round = 52; round < 84; round++) begin
+      table_round(round % 4, round, '{-47 + round % 2, 120 + (round * 7) % 17, -1 - round % 2});
+    end
+    for (int round = 84; round < 100; round++) begin
       head_round(round % 4, round, 12 + 2 * (round % 2), 22 + 3 * ((round / 2) % 8), 4 - 2 * (round % 2));
     end
   endtask
