@@ -81,7 +81,9 @@ if {$level eq "lab_top"} {
   set edges [lsort -real $edges]
   set supply_pitch [expr {[lindex $edges 1] - [lindex $edges 0]}]
   set phy_span [expr {ceil(($reorder_x + $reorder_column + $phy_keepout - $core_margin) / $supply_pitch) * $supply_pitch}]
-  set die_width [expr {2 * $core_margin + $phy_span + $phy_width}]
+  # the core is cut to whole sites, so round the span up to keep the TX PHY inside it
+  set site_width 0.054
+  set die_width [expr {2 * $core_margin + ceil(($phy_span + $phy_width) / $site_width - 1e-6) * $site_width}]
 } else {
   set core_height [expr {$die_height - 2 * $core_margin}]
   set core_width [expr {($cell_area + $scan_growth + $macro_area) / $utilization / $core_height}]
