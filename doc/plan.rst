@@ -707,7 +707,7 @@ absorbs a controller stall of 48 external commands before dispatch stops.
 
    * - ``HAZARD_ENTRIES``
      - ``ext_queue`` depth for every entry to be usable
-     - placed cells in all, estimated from synthesis
+     - placed cells in all, estimated from synthesis of ``front_end``
    * - 32
      - 16
      - about 101,000
@@ -716,7 +716,7 @@ absorbs a controller stall of 48 external commands before dispatch stops.
      - about 104,000
    * - 64 (chosen)
      - 48
-     - about 108,500
+     - 106,944 (placed, run P3)
 
 ``HAZARD_ENTRIES`` is 64, the value that comes nearest the requirement's
 107,000 cells, with an external queue deep enough that every entry can hold a
@@ -861,11 +861,11 @@ for them.
 Floorplan
 =========
 
-The floorplan below is the one placed in run P2 (``runs/runs.rst``), with the
+The floorplan below is the one placed in run P3 (``runs/runs.rst``), with the
 partitions sized from their first synthesis. The first floorplan of the
 architecture, from an assumed 0.17 um2 per placed cell, put the die at about
 412 x 212 um, and the synthesized areas moved it little. Coordinates are those
-of the top's die (407.16 x 217.08 um, core inset 1.08 um).
+of the top's die (422.17 x 217.08 um, core inset 1.08 um).
 
 .. list-table::
    :header-rows: 1
@@ -883,15 +883,15 @@ of the top's die (407.16 x 217.08 um, core inset 1.08 um).
      - full core height
      - ``rx_fifo``, reset synchronizers, ``rx_clk`` tree
    * - ``front_end``
-     - 49.25 to 95.04
+     - 49.25 to 102.82
      - 8.64 to 210.06
-     - ``u_front_end`` (R0), 45.79 x 201.42 um
+     - ``u_front_end`` (R0), 53.57 x 201.42 um
    * - bank row north
-     - 99.36 to 218.16, 222.48 to 341.28
+     - 107.14 to 225.94, 230.26 to 349.06
      - 118.80 to 209.52
      - ``u_bank0``, ``u_bank1`` (R0, pins south), 118.80 x 90.72 um each
    * - spine band
-     - 99.36 to 341.28
+     - 107.14 to 349.06
      - 98.28 to 118.80
      - both ``spine_stage`` taps and the bus wiring
    * - bank row south
@@ -899,12 +899,12 @@ of the top's die (407.16 x 217.08 um, core inset 1.08 um).
      - 7.56 to 98.28
      - ``u_bank2``, ``u_bank3`` (MX, pins north)
    * - reorder region
-     - 341.28 to 370.08
+     - 349.06 to 385.08
      - full core height
-     - three ``fakeregfile_128x64`` at x 361.58 (R0, pins west),
+     - three ``fakeregfile_128x64`` at x 376.70 (R0, pins west),
        ``reorder_buffer``, ``resp_encoder``, ``tx_fifo``
    * - TX PHY
-     - 376.08 to 406.08
+     - 391.08 to 421.08
      - 33.50 to 183.50
      - ``u_tx_phy`` (R0), 6 um cell keep-out
    * - north and south strips
@@ -935,12 +935,8 @@ runs in the spine band. No signal is routed over a PHY.
      - 51.9%
      - 52%
    * - ``front_end`` (64 entries)
-     - 45.79 x 201.42
-     - 53.7%
-     - 54%
-   * - ``front_end`` (32 entries, ``make size-front_end``)
-     - 39.31 wide
-     - 54% by construction
+     - 53.57 x 201.42
+     - 53.8%
      - 54%
 
 Cell counts
@@ -948,34 +944,34 @@ Cell counts
 
 The requirements estimate 18,000 cells for a bank slice, 22,000 for
 ``front_end`` and 13,000 for the top's own logic, about 107,000 in all.
-``HAZARD_ENTRIES`` is set to 64, the end of the accepted range that comes
-nearest that total. The placed counts of run P2 are:
+``HAZARD_ENTRIES`` is 64 (see *Sizes of the tables and queues*). The placed
+counts of run P3 are:
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - estimate
-     - placed (P2)
+     - placed (P3)
    * - ``bank_slice`` (each of four)
      - 18,000
      - 11,284
    * - ``front_end``
      - 22,000
-     - 21,391
+     - 23,550
    * - ``lab_top`` own cells
      - 13,000
-     - 37,871
+     - 38,258
    * - all levels
      - about 107,000
-     - 104,398
+     - 106,944
 
-The total is within 3% of the estimate, but its split differs. The two
-clock-domain FIFOs hold 16 words of 256 bits in flops, 4,096 flops each plus
-their read multiplexers, and with ``reorder_buffer``, the spine taps and the
-encoder they bring the top to about 38,000 cells. A bank slice needs only its
-request queue, return buffer and merge, about 11,300 cells. The planned sizes
-of this specification are therefore 11,300 cells for a bank slice, 21,400 for
-``front_end`` and 38,000 for the top. The top's count stays within the limit
-of 1.5 times its locked figure of 26,000 cells at synthesis (35,300 cells
-without buffers and ties).
+The total meets the estimate, but its split differs. The two clock-domain
+FIFOs hold 16 words of 256 bits in flops, 4,096 flops each plus their read
+multiplexers, and with ``reorder_buffer``, the spine taps and the encoder they
+bring the top to about 38,000 cells. A bank slice needs only its request
+queue, return buffer and merge, about 11,300 cells. The planned sizes of this
+specification are therefore 11,300 cells for a bank slice, 23,600 for
+``front_end`` and 38,300 for the top. The top's count stays within the limit
+of 1.5 times its locked figure of 26,000 cells at synthesis (about 35,300
+cells without buffers and ties).

@@ -1,6 +1,6 @@
-=================================================
+================================================
 P0 and P1: scan enable in the partitions' timing
-=================================================
+================================================
 
 The first placement of ``front_end`` (run P0, 48 hazard entries) closed with
 WNS -130 ps at the slow corner, while every register-to-register path had at

@@ -1,6 +1,6 @@
-=======================================
+============================================
 P2: first floorplan and placement of the top
-=======================================
+============================================
 
 The first top placement (P2a) closed with WNS -3,010 ps and TNS -708,693 ps
 at the slow corner. The worst paths all started at ``test_mode`` or

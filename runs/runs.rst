@@ -99,8 +99,30 @@ not reached yet by any run. Area is the standard-cell area after placement.
      - 11,284
      - 2,175 at floorplan
      -
+   * - P3
+     - ``front_end`` (64 entries, ``ext_queue`` of 48)
+     - detailed placement
+     - +57.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 23,550
+     - 4,340 at floorplan
+     - ``p3_hazard_sizing.rst``
+   * - P3
+     - ``lab_top``
+     - detailed placement
+     - +90.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 38,258
+     - 5,440 at floorplan
+     - ``p3_hazard_sizing.rst``
    * - S32, S64
-     - ``front_end`` synthesis at 32 and 64 entries
+     - ``front_end`` synthesis at 32 and 64 entries, ``ext_queue`` of 16
      - synthesis
      - 
      - 
@@ -111,6 +133,6 @@ not reached yet by any run. Area is the standard-cell area after placement.
      - column 39.31 and 45.79 um wide at 54%
      - 
 
-Layout pictures of run P2: ``lab_top_place.png``, ``front_end_place.png`` and
+Layout pictures of run P3 (``bank_slice`` unchanged since P2): ``lab_top_place.png``, ``front_end_place.png`` and
 ``bank_slice_place.png`` in this folder (outlines of macros and placed cells,
 drawn by ``flow/image.py``).

@@ -14,7 +14,7 @@ level `lab_top` with two hardened partitions, `front_end` (once) and
 
 ![lab_top after detailed placement](runs/lab_top_place.png)
 
-`lab_top` after detailed placement (run P2 in runs/runs.rst): RX PHY west,
+`lab_top` after detailed placement (run P3 in runs/runs.rst): RX PHY west,
 `front_end` column, bank rows north and south of the spine band, reorder
 buffer macros and TX PHY east.
 
@@ -27,13 +27,13 @@ open items stand in `signoff/pending`.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS (placed, ideal clocks) | 900 MHz, WNS >= 0 | +83.9 ps (lab_top), +39.0 ps (front_end), +51.2 ps (bank_slice) | run P2 |
-| placed cells, all levels | about 107,000 | 104,398 | run P2 |
-| bank_slice cells | about 18,000 | 11,284 each | run P2 |
-| front_end cells (64 entries) | about 22,000 | 21,391 | run P2 |
-| lab_top own cells | about 13,000 | 37,871 (the 16-word FIFOs in flops; see doc/plan.rst, Cell counts) | run P2 |
-| utilization at floorplan | bank_slice 52%, front_end 54% | 51.9%, 53.7% | run P2 |
-| SLVT share | at most 25% of cells | 7.8% (lab_top 3.3%, front_end 8.3%, bank_slice 11.2%) | run P2 |
+| core clock, setup at SS (placed, ideal clocks) | 900 MHz, WNS >= 0 | +90.2 ps (lab_top), +57.0 ps (front_end), +51.2 ps (bank_slice) | run P3 |
+| placed cells, all levels | about 107,000 | 106,944 | run P3 |
+| bank_slice cells | about 18,000 | 11,284 each | run P3 |
+| front_end cells (64 hazard entries) | about 22,000 | 23,550 | run P3 |
+| lab_top own cells | about 13,000 | 38,258 (the 16-word FIFOs in flops; see doc/plan.rst, Cell counts) | run P3 |
+| utilization at floorplan | bank_slice 52%, front_end 54% | 51.9%, 53.8% | run P3 |
+| SLVT share | at most 25% of cells | 8.6% (lab_top 3.3%, front_end 12.0%, bank_slice 11.2%) | run P3 |
 | sustained rate | 100% of PHY word cycles | 100.0% | `+test=workload` |
 | read latency, rx_fifo to tx_fifo | at most 16 core cycles | 16 (15 by the pipeline table; the bench counts the later edge when a tx edge maps to two) | `+test=workload` |
 | flat setup and hold, both modes, extracted | met | not run | |
