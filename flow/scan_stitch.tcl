@@ -57,17 +57,33 @@ proc chain_order {insts} {
 }
 
 # the port's old net is a tie or nothing; a tie left with no load goes too.
+# a tied-off scan output reaches its port through a tie cell and often a buffer; both go with the old net
+proc remove_dead_driver {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] != 0 || [llength [$net getITerms]] != 1} {
+    return
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![regexp {^(TIE|BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dead_driver $input
+  }
+}
+
 proc drive_port {port net} {
   set bterm [[ord::get_db_block] findBTerm $port]
   set old [$bterm getNet]
   $bterm disconnect
-  if {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
-    set inst [[lindex [$old getITerms] 0] getInst]
-    if {[regexp {^TIE} [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $old
-    }
-  }
+  remove_dead_driver $old
   $bterm connect $net
 }
 

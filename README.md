@@ -19,9 +19,11 @@ level `lab_top` with two hardened partitions, `front_end` (once) and
 buffer macros and TX PHY east.
 
 **Status: not signed off.** Every level is synthesized and placed on its
-floorplan, and the testbench, the protocol models and the CI checks run.
-Clock trees, routing, GDS and the full sign-off runs are not done yet. The
-open items stand in `signoff/pending`.
+floorplan at full size, with setup met at the slow corner on ideal clocks,
+and the testbench, the protocol models and the CI checks run. Clock trees,
+hold, routing, GDS, IR drop, flat timing and the full sign-off runs are not
+done yet, and RTL freeze is not declared. The open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -72,3 +74,23 @@ Verilator, Icarus Verilog, KLayout, Python 3, and rumur (Debian package, for
 | `doc/design_review.rst` | review findings with their fixes and tests |
 | `doc/models.rst` | the Murphi models, what they check and leave out |
 | `runs/runs.rst` | the table of flow runs and the records of runs that decided something |
+
+## Checks and their state
+
+| check | state |
+|---|---|
+| `signoff` lock, design, bench (nine runs) | pass at every level |
+| `signoff` mutants, `bank_slice` and `front_end` | pass (front_end 29 of 30, 18 of 20 in control logic) |
+| `signoff` mutants, `lab_top` | cannot run: the mutant flow removes keep attributes and sweeps the input-only TX PHY black box with the whole return path, so the unmutated bench fails. This is listed as a fault of the tool in `signoff/pending`. The planted faults of `signoff/faults.toml` (check `faults`, 8 of 8 caught) and the partitions' own mutant runs stand in. |
+| `signoff --early` | partial with nothing failed at every level |
+| coverage | 90% lines and branches reached in a trial run; in CI from RTL freeze on |
+| floorplan and scan settings (`make check-floorplan`) | pass at every level, and fails on the bad database of `scripts/make_bad_floorplan.tcl` |
+| four-state run after reset (`make xcheck-rtl`) | pass on the RTL; netlists not run yet |
+| scan shift through every chain (`make scan-shift-LEVEL`) | pass on `bank_slice` (one chain of 5,217 flops); `front_end` and `lab_top` not run yet |
+| Murphi models (`make model`) | no error, liveness proved, 87 s |
+
+Known weaknesses: the TX PHY model takes a word in every cycle, so the
+three-entry margin of `tx_fifo`'s `tx_ready` is never exercised (a planted
+off-by-one there is caught by no run). The latency figure of 16 uses the
+bench's rule of counting the later edge when a tx edge maps to two core
+edges; the pipeline table gives 15.
