@@ -47,6 +47,9 @@ endef
 partition_views = $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/views/$(partition).lef $(BUILD_DIR)/$(partition)/views/$(partition)_ss.lib)
 phy_inputs = $(if $(filter lab_top,$(1)),$(PHY_VIEWS))
 top_inputs = $(if $(filter lab_top,$(1)),$(PHY_VIEWS) $(partition_views))
+cell_gds = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+block_gds = $(if $(filter lab_top,$(1)),$(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/6_final.gds))
+KLAYOUT ?= klayout
 run_yosys = $(YOSYS) -q -l
 run_openroad = $(OPENROAD) -log
 
@@ -58,12 +61,30 @@ $(call stage_rules,$(1),pdn,flow/pdn.tcl,2_3_pdn.odb,2_2_scan_swap.odb,,$(run_op
 $(call stage_rules,$(1),global_place,flow/global_place.tcl,3_1_global_place.odb,2_3_pdn.odb,,$(run_openroad))
 $(call stage_rules,$(1),scan_stitch,flow/scan_stitch.tcl,3_2_scan_stitch.odb,3_1_global_place.odb,flow/scan_trace.tcl,$(run_openroad))
 $(call stage_rules,$(1),place,flow/place.tcl,3_3_place.odb,3_2_scan_stitch.odb,,$(run_openroad))
+$(call stage_rules,$(1),cts,flow/cts.tcl,4_1_cts.odb,3_3_place.odb,,$(run_openroad))
+$(call stage_rules,$(1),route,flow/route.tcl,5_2_route.odb,4_1_cts.odb,,$(run_openroad))
+$(call stage_rules,$(1),final,flow/finish.tcl,6_final.odb,5_2_route.odb,,$(run_openroad))
 
-.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1)
+.PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
 synth-$(1): $(BUILD_DIR)/$(1)/1_synth.v
 floorplan-$(1): $(BUILD_DIR)/$(1)/2_3_pdn.odb
 global-place-$(1): $(BUILD_DIR)/$(1)/3_2_scan_stitch.odb
 place-$(1): $(BUILD_DIR)/$(1)/reports/layout.png
+cts-$(1): $(BUILD_DIR)/$(1)/hash/4_1_cts.odb.content
+route-$(1): $(BUILD_DIR)/$(1)/hash/5_2_route.odb.content
+final-$(1): $(BUILD_DIR)/$(1)/6_final.gds
+
+# the kit's cell layouts merged into the routed DEF, with the layer map of the platform's .lyt; the SRAM models
+# have no layout and stay empty cells
+$(BUILD_DIR)/$(1)/6_final.gds: $(BUILD_DIR)/$(1)/hash/6_final.odb.content $(call block_gds,$(1))
+	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(1) \
+	  -rd in_def=$(BUILD_DIR)/$(1)/6_final.def \
+	  -rd in_files="$(cell_gds) $(call block_gds,$(1))" \
+	  -rd seal_file= \
+	  -rd out_file=$$@ \
+	  -rd tech_file=$(BUILD_DIR)/$(1)/klayout.lyt \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/$(1)/logs/gds.log
 
 $(BUILD_DIR)/$(1)/reports/layout.png: $(BUILD_DIR)/$(1)/hash/3_3_place.odb.content flow/image.py
 	$(PYTHON_EXE) flow/image.py $(1) $(BUILD_DIR)/$(1)

@@ -1,0 +1,49 @@
+set corners {SS FF}
+source flow/common.tcl
+
+read_db $build/4_1_cts.odb
+set ::clock_tree_built 1
+load_design
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# global route
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# repair on global route parasitics
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_timing -setup -setup_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+
+if {[check_antennas -report_file $build/reports/antennas_global_route.txt] > 0} {
+  repair_antennas -iterations 5
+}
+check_placement -verbose
+global_connect
+
+write_stage 5_1_global_route
+estimate_parasitics -global_routing
+report_stage global_route
+
+# detailed route
+# the router's result depends on its thread count, so the count is fixed here and not taken from make
+set_thread_count 4
+detailed_route -output_drc $build/reports/route_drc.rpt \
+  -output_maze $build/route_maze.log \
+  -drc_report_iter_step 5 \
+  -verbose 1
+
+if {[check_antennas -report_file $build/reports/antennas_route.txt] > 0} {
+  repair_antennas
+  detailed_route -output_drc $build/reports/route_drc.rpt \
+    -verbose 1
+}
+
+write_stage 5_2_route
