@@ -5,8 +5,8 @@ Runs
 Every flow run that decided something, with the figures of its last stage.
 Slack is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, 5% OCV
 derates, the 35 ps setup uncertainty and the SRAM and PHY derates, as the flow
-reports it after detailed placement. Hold, global-route overflow and DRC are
-not reached yet by any run. Area is the standard-cell area after placement.
+reports it after detailed placement, and with propagated clocks from the
+clock tree on. Area is the standard-cell area.
 
 .. list-table::
    :header-rows: 1
@@ -121,6 +121,28 @@ not reached yet by any run. Area is the standard-cell area after placement.
      - 38,258
      - 5,440 at floorplan
      - ``p3_hazard_sizing.rst``
+   * - P4
+     - ``bank_slice``
+     - clock tree
+     - +8.8
+     - 0
+     - +1.3 (FF)
+     - 
+     - 
+     - 
+     - 5,986
+     - ``p4_bank_route.rst``
+   * - P4
+     - ``bank_slice``
+     - global route (detailed route stopped)
+     - +5.9
+     - 0
+     - -0.0 (FF)
+     - 0
+     - not reached
+     - 
+     - 6,013
+     - ``p4_bank_route.rst``
    * - S32, S64
      - ``front_end`` synthesis at 32 and 64 entries, ``ext_queue`` of 16
      - synthesis

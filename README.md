@@ -49,6 +49,7 @@ done yet, and RTL freeze is not declared. The open items stand in
 | `make ci` | the checks of a landing (`.ci/run` calls it) |
 | `make place` | every level from RTL to detailed placement, partitions first |
 | `make place-LEVEL` | one level (`front_end`, `bank_slice`, `lab_top`) |
+| `make cts-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | clock tree, routing, fill and GDS (tried on `bank_slice` only, run P4: detailed routing did not converge) |
 | `make size-front_end` | front_end synthesized at 32 and 64 hazard entries |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make xcheck-rtl`, `make scan-shift-LEVEL` | four-state run after reset, scan shift through every chain |
