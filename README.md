@@ -84,7 +84,7 @@ Verilator, Icarus Verilog, KLayout, Python 3, and rumur (Debian package, for
 | `signoff` mutants, `bank_slice` and `front_end` | pass (front_end 29 of 30, 18 of 20 in control logic) |
 | `signoff` mutants, `lab_top` | cannot run: the mutant flow removes keep attributes and sweeps the input-only TX PHY black box with the whole return path, so the unmutated bench fails. This is listed as a fault of the tool in `signoff/pending`. The planted faults of `signoff/faults.toml` (check `faults`, 8 of 8 caught) and the partitions' own mutant runs stand in. |
 | `signoff --early` | partial with nothing failed at every level |
-| coverage | 90% lines and branches reached in a trial run; in CI from RTL freeze on |
+| coverage | the sign-off coverage check passed once, before the last change to `ext_queue`; in CI from RTL freeze on |
 | floorplan and scan settings (`make check-floorplan`) | pass at every level, and fails on the bad database of `scripts/make_bad_floorplan.tcl` |
 | four-state run after reset (`make xcheck-rtl`) | pass on the RTL; netlists not run yet |
 | scan shift through every chain (`make scan-shift-LEVEL`) | pass on `bank_slice` (one chain of 5,217 flops); `front_end` and `lab_top` not run yet |
