@@ -154,6 +154,17 @@ clock tree on. Area is the standard-cell area.
      - 17,062 and 20,663
      - column 39.31 and 45.79 um wide at 54%
      - 
+   * - S32, S64 (P3 RTL)
+     - ``front_end`` synthesis at 32 and 64 entries, ``ext_queue`` of 48
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 19,341 and 22,752
+     - column 47.09 and 53.57 um wide at 54%
+     - 
 
 Layout pictures of run P3 (``bank_slice`` unchanged since P2): ``lab_top_place.png``, ``front_end_place.png`` and
 ``bank_slice_place.png`` in this folder (outlines of macros and placed cells,
