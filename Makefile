@@ -8,6 +8,9 @@ export BUILD_DIR ?= build
 export RTL_DIR ?= rtl
 PYTHON_EXE ?= python3
 
+# the partitions' views come from their routed databases; CI places the top on views of the placed ones
+VIEW_STAGE ?= 3_3_place
+
 PARTITIONS := front_end bank_slice
 LEVELS := $(PARTITIONS) lab_top
 YOSYS ?= yosys
@@ -44,7 +47,7 @@ $(BUILD_DIR)/$(1)/hash/$(4).content: $(BUILD_DIR)/$(1)/$(4)
 	$$(call content_stamp,$$<)
 endef
 
-partition_views = $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/views/$(partition).lef $(BUILD_DIR)/$(partition)/views/$(partition)_ss.lib)
+partition_views = $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/views/$(partition).lef $(BUILD_DIR)/$(partition)/views/$(partition)_ss.lib $(BUILD_DIR)/$(partition)/views/$(partition)_ss_insertion.txt)
 phy_inputs = $(if $(filter lab_top,$(1)),$(PHY_VIEWS))
 top_inputs = $(if $(filter lab_top,$(1)),$(PHY_VIEWS) $(partition_views))
 cell_gds = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -92,15 +95,17 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# early views of the partitions for the top, from their placed databases
+# views of the partitions for the top, each corner in a session of its own
 define view_rules
 $(BUILD_DIR)/$(1)/hash/views.inputs: FORCE
-	$$(call content_stamp,flow/views.tcl flow/common.tcl flow/levels/$(1).tcl constraints/$(1).sdc)
+	@mkdir -p $$(@D)
+	@{ echo $(VIEW_STAGE); sha256sum flow/views.tcl flow/common.tcl flow/levels/$(1).tcl constraints/$(1).sdc; } | sha256sum > $$@.new
+	@cmp -s $$@.new $$@ && rm -f $$@.new || mv $$@.new $$@
 
-$(BUILD_DIR)/$(1)/views/$(1).lef $(foreach corner,ss tt ff,$(BUILD_DIR)/$(1)/views/$(1)_$(corner).lib) &: $(BUILD_DIR)/$(1)/hash/views.inputs $(BUILD_DIR)/$(1)/hash/3_3_place.odb.content
+$(BUILD_DIR)/$(1)/views/$(1).lef $(foreach corner,ss tt ff,$(BUILD_DIR)/$(1)/views/$(1)_$(corner).lib $(BUILD_DIR)/$(1)/views/$(1)_$(corner)_insertion.txt) &: $(BUILD_DIR)/$(1)/hash/views.inputs $(BUILD_DIR)/$(1)/hash/$(VIEW_STAGE).odb.content
 	@mkdir -p $(BUILD_DIR)/$(1)/views $(BUILD_DIR)/$(1)/logs
 	for corner in SS TT FF; do \
-	  LEVEL=$(1) CORNER=$$$$corner $(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/views_$$$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	  LEVEL=$(1) CORNER=$$$$corner VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/views_$$$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	done
 endef
 
@@ -150,6 +155,9 @@ clean-flow:
 FORCE:
 
 include scripts/checks.mk
+include scripts/clock.mk
+include scripts/flat.mk
+include scripts/power.mk
 
 # the checks of a landing, as .ci/run calls them
 ci:

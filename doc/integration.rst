@@ -110,8 +110,10 @@ Power
 The block has one supply, ``VDD``, and one ground, ``VSS``. Its top grid ends
 in M8 horizontal and M9 vertical straps that must be fed at the bump
 positions below, given from the lower-left corner of the block in um. Each
-rail lies on a 40 um grid and the two rails are offset by 20 um in x, so no
-point of the block is more than about 37 um from a source of either rail.
+rail lies on a grid of 39 um in x and 40 um in y, and the two rails are offset
+by 19.5 um in x, so no point of the block is more than about 41 um from a
+source of either rail. The x pitch is 39 um rather than 40 so that both rails
+land on the straps over both PHYs with every pad inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -121,19 +123,21 @@ point of the block is more than about 37 um from a source of either rail.
      - y
      - count
    * - ``VDD``
-     - 26 + 40 i, i = 0 to 9 (26 to 386)
+     - 6 + 39 i, i = 0 to 10 (6 to 396)
      - 26 + 40 j, j = 0 to 4 (26 to 186)
-     - 50
+     - 55
    * - ``VSS``
-     - 6 + 40 i, i = 0 to 10 (6 to 406)
+     - 25.5 + 39 i, i = 0 to 10 (25.5 to 415.5)
      - 26 + 40 j, j = 0 to 4 (26 to 186)
      - 55
 
 Three positions of each rail lie on the straps over each PHY: ``VDD`` at
-x = 26 and ``VSS`` at x = 6 over the RX PHY, ``VDD`` at x = 386 and ``VSS`` at
-x = 406 over the TX PHY, all at y = 66, 106 and 146. Each of them carries
+x = 6 and ``VSS`` at x = 25.5 over the RX PHY, ``VDD`` at x = 396 and ``VSS``
+at x = 415.5 over the TX PHY, all at y = 66, 106 and 146. Each of them carries
 about 19 mA of a PHY's 57 mA per rail. If the outline changes, the same rule
-is kept and the positions move with it.
+is kept and the positions move with it. The sign-off IR check places each
+position on the M9 strap of its rail beneath it (``make power-sources``, which
+fails on a position that has no such strap within reach of a 16 um pad).
 
 The static IR drop of the block is checked with these sources and with the
 macro power of the requirements (3 mW for each 256x64 SRAM, 2 mW for each

@@ -7,15 +7,31 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # the tree builder puts macros on a tree of their own, which clocked SRAMs well ahead of the flops beside them.
-# their clock pins stay off the tree and join the register tree once it is built.
+# SRAM and PHY clock pins stay off the tree and join the register tree once it is built, and each partition's
+# clock pin gets a buffer of its own from the root.
 set block [ord::get_db_block]
-set sram_clocks {}
+set partitions [lsearch -all -inline -not -glob $black_boxes serdes_*]
+set root_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend root_nets [[$block findBTerm [get_name $source]] getNet]
+  }
+}
+set macro_clocks {}
+set partition_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $sram_masters} continue
+  set master [[$inst getMaster] getName]
+  if {$master in $partitions} {
+    set list partition_clocks
+  } elseif {$master in $sram_masters || [string match serdes_* $master]} {
+    set list macro_clocks
+  } else {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      lappend sram_clocks $iterm $net
+    if {$net ne "NULL" && $net in $root_nets} {
+      lappend $list $iterm $net
       $iterm disconnect
     }
   }
@@ -26,6 +42,14 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable \
   -repair_clock_nets
+
+# the SS arrival of a clock at a pin, in ps
+proc pin_arrival {name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  return [sta::time_sta_ui [dict get [lindex [dict values $times] 0] SS]]
+}
 
 # leaf nets of the ungated register tree below a net
 proc register_leaves {net} {
@@ -50,10 +74,8 @@ proc register_leaves {net} {
   return $leaves
 }
 
-# each SRAM behind a buffer of its own at its clock pin, in parallel with the leaf buffer nearest that pin, so that
-# it is clocked about when the registers beside it are
-foreach {iterm root} $sram_clocks {
-  lassign [$iterm getAvgXY] found x y
+# tree nets from the register leaf nearest a point up to the root
+proc tree_path {root x y} {
   set best ""
   foreach leaf [register_leaves $root] {
     lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
@@ -63,15 +85,131 @@ foreach {iterm root} $sram_clocks {
       set best_distance $distance
     }
   }
-  set branch [[[[$best getFirstOutput] getInst] findITerm A] getNet]
-  $iterm connect $branch
+  set path [list $best]
+  set net $best
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+    lappend path $net
+  }
+  return $path
+}
+
+# a clock pin off the tree gets a buffer of its own at the pin, fed from the lowest tree net above the nearest
+# register leaf that clocks it no later than the target, and delay buffers in series while it is still early
+proc hang_clock_pin {iterm root target label} {
   set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  set label [string map {/ _} $pin]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L \
-    -load_pins [get_pins $pin] \
+  lassign [$iterm getAvgXY] found x y
+  set path [tree_path $root $x $y]
+  if {[llength $path] == 1} {
+    set path [list "" [lindex $path 0]]
+  }
+  connect_pin [[lindex $path 1] getName] $pin
+  estimate_parasitics -placement
+  # insert_buffer appends a number to the names that it is given
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $pin] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name clkbuf_sram_$label \
-    -net_name clknet_sram_$label
+    -buffer_name clkbuf_$label -net_name clknet_$label
+  set buffer [[[$iterm getNet] getFirstOutput] getInst]
+  set feed [$buffer findITerm A]
+
+  # the buffer stands beside the tree buffer that the chosen net feeds, so that the trunk sees one more input pin
+  # and no long branch
+  for {set level 1} {$level < [llength $path]} {incr level} {
+    set net [lindex $path $level]
+    set below [lindex $path [expr {$level - 1}]]
+    disconnect_pin [[$feed getNet] getName] [$buffer getName]/A
+    connect_pin [$net getName] [$buffer getName]/A
+    if {$below ne ""} {
+      $buffer setLocation {*}[[[$below getFirstOutput] getInst] getLocation]
+    }
+    estimate_parasitics -placement
+    set arrival [pin_arrival $pin]
+    if {$arrival <= $target + 10.0} break
+  }
+
+  # delay buffers while the pin is still early
+  set delays 0
+  lassign [$buffer getLocation] buffer_x buffer_y
+  while {$arrival < $target - 10.0 && $delays < 20} {
+    incr delays
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$buffer getName]/A] \
+      -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]] \
+      -buffer_name clkbuf_${label}_delay -net_name clknet_${label}_delay
+    set buffer [[[$feed getNet] getFirstOutput] getInst]
+    set feed [$buffer findITerm A]
+    estimate_parasitics -placement
+    set arrival [pin_arrival $pin]
+  }
+  puts [format "%s clocked at %.1f ps at SS, target %.1f ps, %d delay buffers" $pin $arrival $target $delays]
+}
+
+# SRAMs and PHYs are clocked with the registers of their clock, and a partition's registers, which sit its own
+# insertion delay (from its views) behind its clock pin, with the top's. The SRAM clock pin's 50 fF is too much
+# for a register leaf: joined to one directly, an SRAM was clocked 150 ps late.
+detailed_placement
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source /opt/signoff/sdc.tcl
+
+# the tree builder delays the ungated registers to meet those behind clock gates, and overshot by up to 70 ps
+# here, so its delay buffers are taken out from the last while the ungated registers are still late
+proc ungated {net} {
+  global ungated_nets
+  if {![info exists ungated_nets($net)]} {
+    set driver [$net getFirstOutput]
+    if {[llength [$net getBTerms]]} {
+      set ungated_nets($net) 1
+    } elseif {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set ungated_nets($net) 0
+    } else {
+      set ungated_nets($net) [ungated [[[$driver getInst] findITerm A] getNet]]
+    }
+  }
+  return $ungated_nets($net)
+}
+
+proc ungated_offset {clock} {
+  global ungated_nets
+  array unset ungated_nets
+  set registers [dict get [::clock_arrival::latencies] $clock]
+  set all {}
+  set ungated {}
+  dict for {pin corners} $registers {
+    set time [dict get $corners SS]
+    lappend all $time
+    if {[ungated [[sta::sta_to_db_pin $pin] getNet]]} {
+      lappend ungated $time
+    }
+  }
+  if {![llength $ungated]} {
+    return 0.0
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  return [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated] - $mean}]]
+}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set delay_buffers [lsort -dictionary [lmap inst [get_cells -quiet delaybuf_*_$name] {get_name $inst}]]
+  while {[llength $delay_buffers] && [set offset [ungated_offset $name]] > 15.0} {
+    puts [format "%s: ungated registers %.1f ps after the mean, %s taken out" $name $offset [lindex $delay_buffers end]]
+    remove_buffers [lindex $delay_buffers end]
+    set delay_buffers [lrange $delay_buffers 0 end-1]
+    estimate_parasitics -placement
+  }
+}
+foreach {iterm root} [concat $macro_clocks $partition_clocks] {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  set target [mean_clock_arrival [[lindex [$root getBTerms] 0] getName] SS]
+  if {$master in $partitions} {
+    set file [open $::env(BUILD_DIR)/$master/views/${master}_ss_insertion.txt]
+    set target [expr {$target - [string trim [read $file]]}]
+    close $file
+  }
+  hang_clock_pin $iterm $root $target [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
 }
 
 detailed_placement

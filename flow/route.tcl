@@ -34,7 +34,7 @@ report_stage global_route
 
 # detailed route
 # the router's result depends on its thread count, so the count is fixed here and not taken from make
-set_thread_count 4
+set_thread_count 8
 detailed_route -output_drc $build/reports/route_drc.rpt \
   -output_maze $build/route_maze.log \
   -drc_report_iter_step 5 \

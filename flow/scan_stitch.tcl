@@ -21,39 +21,70 @@ foreach inst [$block getInsts] {
 }
 
 # chain order
-# each chain runs north up the west half of its flops and back south down the east half, in bands of 10 um
-# that alternate direction, so that it starts and ends near the south edge where the scan ports are.
-proc chain_order {insts} {
-  set xs {}
+# neighbours in a chain share a clock gate, because the skew between two gated trees at FF exceeds the shift
+# path's hold margin and cost a hold buffer on most scan inputs. each gate's flops form a run in bands of
+# 10 um, and the runs are taken nearest first from the scan input, each from its end nearer the last flop.
+proc band_order {insts} {
+  set bands {}
   foreach inst $insts {
-    lappend xs [lindex [location $inst] 0]
+    lassign [location $inst] x y
+    dict lappend bands [expr {int($y / 10.0)}] [list $x $inst]
   }
-  set middle [lindex [lsort -real $xs] [expr {[llength $xs] / 2}]]
   set order {}
-  foreach half {west east} {
-    set bands {}
-    foreach inst $insts {
-      lassign [location $inst] x y
-      if {($half eq "west") != ($x < $middle)} continue
-      dict lappend bands [expr {int($y / 10.0)}] [list $x $inst]
+  set forward 1
+  foreach row [lsort -integer [dict keys $bands]] {
+    set sorted [lsort -real -index 0 [dict get $bands $row]]
+    if {!$forward} {
+      set sorted [lreverse $sorted]
     }
-    set rows [lsort -integer [dict keys $bands]]
-    if {$half eq "east"} {
-      set rows [lreverse $rows]
+    foreach pair $sorted {
+      lappend order [lindex $pair 1]
     }
-    set forward [expr {$half eq "west"}]
-    foreach row $rows {
-      set sorted [lsort -real -index 0 [dict get $bands $row]]
-      if {!$forward} {
-        set sorted [lreverse $sorted]
-      }
-      foreach pair $sorted {
-        lappend order [lindex $pair 1]
-      }
-      set forward [expr {!$forward}]
-    }
+    set forward [expr {!$forward}]
   }
   return $order
+}
+
+proc distance {point inst} {
+  lassign [location $inst] x y
+  return [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+}
+
+proc chain_order {insts start} {
+  set members {}
+  foreach inst $insts {
+    dict lappend members [[$inst findITerm CLK] getNet] $inst
+  }
+  set runs {}
+  dict for {net group} $members {
+    dict set runs $net [band_order $group]
+  }
+  set point $start
+  set order {}
+  while {[dict size $runs]} {
+    set best ""
+    dict for {net run} $runs {
+      foreach candidate [list $run [lreverse $run]] {
+        set gap [distance $point [lindex $candidate 0]]
+        if {$best eq "" || $gap < $best_gap} {
+          set best $net
+          set best_gap $gap
+          set best_run $candidate
+        }
+      }
+    }
+    lappend order {*}$best_run
+    set point [location [lindex $best_run end]]
+    dict unset runs $best
+  }
+  return $order
+}
+
+proc port_location {port} {
+  global db_units
+  set bterm [[ord::get_db_block] findBTerm $port]
+  lassign [$bterm getFirstPinLocation] found x y
+  return [list [expr {$x / double($db_units)}] [expr {$y / double($db_units)}]]
 }
 
 # the port's old net is a tie or nothing; a tie left with no load goes too.
@@ -105,7 +136,7 @@ foreach {domain ports} $scan_chain_ports {
     error "no scan flops in clock domain $domain"
   }
   lassign $ports scan_in scan_out
-  set order [chain_order [dict get $domains $domain]]
+  set order [chain_order [dict get $domains $domain] [port_location $scan_in]]
   set previous [input_net $scan_in]
   foreach inst $order {
     [$inst findITerm SI] connect $previous

@@ -91,42 +91,161 @@ foreach phy $phys {
   expect {$near == 0} "$near cells within $phy_keepout um of [$phy getName]"
 }
 
-# supply over the PHYs: only M8 and M9 straps, each on a supply bar of the PHY with the same net
+# supply over the PHYs: only M8 and M9 straps and the vias between them, each on a supply bar of the PHY with the
+# same net. Signal and clock nets cross no PHY, except where a wire lands on the PHY's own pin at its edge.
+proc overlap {rect box} {
+  lassign $rect x1 y1 x2 y2
+  set x1 [expr {max($x1, [$box xMin])}]
+  set y1 [expr {max($y1, [$box yMin])}]
+  set x2 [expr {min($x2, [$box xMax])}]
+  set y2 [expr {min($y2, [$box yMax])}]
+  if {$x1 >= $x2 || $y1 >= $y2} {
+    return {}
+  }
+  return [list $x1 $y1 $x2 $y2]
+}
+
+proc inside {area rect} {
+  lassign $area x1 y1 x2 y2
+  lassign $rect rx1 ry1 rx2 ry2
+  return [expr {$x1 >= $rx1 && $x2 <= $rx2 && $y1 >= $ry1 && $y2 <= $ry2}]
+}
+
+proc touches {rect boxes} {
+  foreach box $boxes {
+    if {[overlap $rect $box] ne ""} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the shapes of a net's special and routed wires that touch one of the boxes, each with its layer, or with a
+# via's bottom and top layers
+proc net_shapes {net boxes} {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {![touches $rect $boxes]} continue
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      lappend shapes [list $layers $rect]
+    }
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+
+  # the path iterator fills one shape in place, so each is copied out before the next
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set item [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [odb::dbWirePathShape_shape_get $item]
+      set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {![touches $rect $boxes]} continue
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      lappend shapes [list $layers $rect]
+    }
+  }
+  odb::delete_dbWirePathItr $paths
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $item
+  return $shapes
+}
+
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+set phy_bars {}
+set phy_boxes {}
 foreach phy $phys {
   set box [$phy getBBox]
+  lappend phy_boxes $box
   set bars {}
   foreach mterm [[$phy getMaster] getMTerms] {
     if {[$mterm getSigType] ni {POWER GROUND}} continue
     foreach mpin [$mterm getMPins] {
       foreach bar [$mpin getGeometry] {
         set x1 [expr {[$phy getOrient] eq "MY" ? [$box xMax] - [$bar xMax] : [$box xMin] + [$bar xMin]}]
-        lappend bars [list [$mterm getName] [[$bar getTechLayer] getName] $x1 [expr {[$box yMin] + [$bar yMin]}] \
-          [expr {$x1 + [$bar getDX]}] [expr {[$box yMin] + [$bar yMax]}]]
+        lappend bars [list [$mterm getName] [[$bar getTechLayer] getName] [list $x1 [expr {[$box yMin] + [$bar yMin]}] \
+          [expr {$x1 + [$bar getDX]}] [expr {[$box yMin] + [$bar yMax]}]]]
       }
     }
   }
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} continue
-    foreach swire [$net getSWires] {
-      foreach shape [$swire getWires] {
-        if {[$shape isVia]} continue
-        set x1 [expr {max([$shape xMin], [$box xMin])}]
-        set y1 [expr {max([$shape yMin], [$box yMin])}]
-        set x2 [expr {min([$shape xMax], [$box xMax])}]
-        set y2 [expr {min([$shape yMax], [$box yMax])}]
-        if {$x1 >= $x2 || $y1 >= $y2} continue
-        set layer [[$shape getTechLayer] getName]
-        set fed 0
-        foreach bar $bars {
-          lassign $bar name bar_layer bx1 by1 bx2 by2
-          if {$name eq [$net getName] && $bar_layer eq $layer && $x1 >= $bx1 && $x2 <= $bx2 && $y1 >= $by1 && $y2 <= $by2} {
-            set fed 1
+  dict set phy_bars $phy $bars
+}
+
+# a wire may reach 0.1 um past a PHY pin of its own net, which covers the via enclosure on the pin
+set pin_reach [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
+foreach net [$block getNets] {
+  if {![llength $phys]} break
+  set supply [expr {[$net getSigType] in {POWER GROUND}}]
+  if {!$supply && [$net getWire] eq "NULL" && ![llength [$net getSWires]]} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $phys [$iterm getInst]] >= 0} {
+      set pin [$iterm getBBox]
+      lappend pins [list [expr {[$pin xMin] - $pin_reach}] [expr {[$pin yMin] - $pin_reach}] \
+        [expr {[$pin xMax] + $pin_reach}] [expr {[$pin yMax] + $pin_reach}]]
+    }
+  }
+  foreach entry [net_shapes $net $phy_boxes] {
+    lassign $entry layers rect
+    foreach phy $phys {
+      set area [overlap $rect [$phy getBBox]]
+      if {$area eq ""} continue
+      set where [format "%s %s on %s over %s at (%.2f, %.2f)" [$net getName] \
+        [expr {[llength $layers] > 1 ? "via" : "wire"}] [join $layers -] \
+        [$phy getName] [microns [lindex $area 0]] [microns [lindex $area 1]]]
+      if {$supply} {
+        set fed 1
+        foreach layer $layers {
+          set on_bar 0
+          foreach bar [dict get $phy_bars $phy] {
+            lassign $bar name bar_layer rect
+            if {$name eq [$net getName] && $bar_layer eq $layer && [inside $area $rect]} {
+              set on_bar 1
+            }
+          }
+          set fed [expr {$fed && $on_bar}]
+        }
+        expect {$fed} "$where is off its supply bars"
+      } else {
+        set access 0
+        foreach pin $pins {
+          if {[inside $area $pin]} {
+            set access 1
           }
         }
-        expect {$fed} [format "%s strap on %s crosses %s at (%.2f, %.2f) off its supply bars" \
-          [$net getName] $layer [$phy getName] [microns $x1] [microns $y1]]
+        expect {$access} "signal $where"
       }
     }
+  }
+}
+set unchecked ""
+if {[llength $phys] && !$routed} {
+  set unchecked ", signal wires over the PHYs not checked without routing"
+  if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)} {
+    expect 0 "no routed wires in $placed"
   }
 }
 
@@ -266,7 +385,7 @@ puts "scan chains [dict size $chains], flops [dict size $chained]"
 foreach failure $failures {
   puts "FAIL $failure"
 }
-puts "check_floorplan $level: $checked checks, [llength $failures] failed"
+puts "check_floorplan $level: $checked checks, [llength $failures] failed$unchecked"
 if {[llength $failures]} {
   exit 1
 }

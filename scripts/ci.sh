@@ -7,6 +7,9 @@ rm -f build/ci/*.result
 threads=${CI_FLOW_THREADS:-8}
 jobs=${CI_SIGNOFF_JOBS:-4}
 
+# no partition is routed here, so the top is placed on views of the placed partitions
+export VIEW_STAGE=3_3_place
+
 step() {
     local name=$1
     shift
