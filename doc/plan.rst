@@ -297,8 +297,9 @@ wide (``slot``, 0 to 63).
    * - ``alloc_valid``, ``alloc_rob``, ``alloc_tag``, ``alloc_op``,
        ``alloc_status``, ``alloc_done``, ``alloc_ext``
      - out
-     - 1, 7, 12, 4, 8, 1, 1
-     - reorder buffer allocation: response opcode and status, done at once
+     - 1, 7, 12, 4, 2, 1, 1
+     - reorder buffer allocation: response opcode and status (the low two
+       bits of the response's status; the front end makes no other code), done at once
        (writes and errors), awaiting external data (external reads)
    * - ``rob_credit``
      - in

@@ -44,7 +44,7 @@ module dispatch (
   output reg         issue_alloc_valid,
   output reg [11:0]  issue_alloc_tag,
   output reg [3:0]   issue_alloc_op,
-  output reg [7:0]   issue_alloc_status,
+  output reg [1:0]   issue_alloc_status,
   output reg         issue_alloc_done,
   output reg         issue_alloc_ext,
   output reg         issue_error,
@@ -150,7 +150,7 @@ module dispatch (
     issue_rob <= rob_index;
     issue_alloc_tag <= cmd_tag;
     issue_alloc_op <= cmd_error ? 4'hF : cmd_write ? 4'h2 : 4'h1;
-    issue_alloc_status <= cmd_crc_error ? 8'h01 : cmd_error ? 8'h02 : 8'h00;
+    issue_alloc_status <= cmd_crc_error ? 2'd1 : cmd_error ? 2'd2 : 2'd0;
     issue_alloc_done <= cmd_error | cmd_write;
     issue_alloc_ext <= cmd_read & cmd_to_ext;
   end

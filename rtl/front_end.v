@@ -30,7 +30,7 @@ module front_end #(
   output reg [6:0]   alloc_rob,
   output reg [11:0]  alloc_tag,
   output reg [3:0]   alloc_op,
-  output reg [7:0]   alloc_status,
+  output reg [1:0]   alloc_status,
   output reg         alloc_done,
   output reg         alloc_ext,
 
@@ -210,7 +210,7 @@ module front_end #(
   wire         issue_alloc_valid;
   wire [11:0]  issue_alloc_tag;
   wire [3:0]   issue_alloc_op;
-  wire [7:0]   issue_alloc_status;
+  wire [1:0]   issue_alloc_status;
   wire         issue_alloc_done;
   wire         issue_alloc_ext;
   wire         issue_error;

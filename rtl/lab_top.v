@@ -68,7 +68,7 @@ module lab_top (
   wire [6:0]   alloc_rob;
   wire [11:0]  alloc_tag;
   wire [3:0]   alloc_op;
-  wire [7:0]   alloc_status;
+  wire [1:0]   alloc_status;
   wire         alloc_done;
   wire         alloc_ext;
 
@@ -86,7 +86,7 @@ module lab_top (
   wire [6:0]   tap0_alloc_rob;
   wire [11:0]  tap0_alloc_tag;
   wire [3:0]   tap0_alloc_op;
-  wire [7:0]   tap0_alloc_status;
+  wire [1:0]   tap0_alloc_status;
   wire         tap0_alloc_done;
   wire         tap0_alloc_ext;
 
@@ -101,7 +101,7 @@ module lab_top (
   wire [6:0]   tap1_alloc_rob;
   wire [11:0]  tap1_alloc_tag;
   wire [3:0]   tap1_alloc_op;
-  wire [7:0]   tap1_alloc_status;
+  wire [1:0]   tap1_alloc_status;
   wire         tap1_alloc_done;
   wire         tap1_alloc_ext;
 

@@ -6,7 +6,7 @@ module reorder_buffer (
   input      [6:0]   alloc_rob,
   input      [11:0]  alloc_tag,
   input      [3:0]   alloc_op,
-  input      [7:0]   alloc_status,
+  input      [1:0]   alloc_status,
   input              alloc_done,
   input              alloc_ext,
 
@@ -141,7 +141,7 @@ module reorder_buffer (
     .clk   (core_clk),
     .wen   (alloc_valid),
     .waddr (alloc_rob),
-    .wdata ({40'd0, alloc_tag, alloc_op, alloc_status}),
+    .wdata ({40'd0, alloc_tag, alloc_op, 6'd0, alloc_status}),
     .ren   (read_allocated),
     .raddr (read_ptr[6:0]),
     .rdata (tag_rdata)
@@ -182,7 +182,7 @@ module reorder_buffer (
     if (drain) begin
       head_tag <= tag_rdata[23:12];
       head_op <= head_error ? 4'hF : tag_rdata[11:8];
-      head_status <= head_error ? 8'h03 : tag_rdata[7:0];
+      head_status <= head_error ? 8'h03 : {6'd0, tag_rdata[1:0]};
       head_data <= ret_hit ? ret_data : data_rdata;
     end
   end

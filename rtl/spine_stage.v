@@ -17,7 +17,7 @@ module spine_stage #(
   input      [6:0]   in_alloc_rob,
   input      [11:0]  in_alloc_tag,
   input      [3:0]   in_alloc_op,
-  input      [7:0]   in_alloc_status,
+  input      [1:0]   in_alloc_status,
   input              in_alloc_done,
   input              in_alloc_ext,
 
@@ -34,7 +34,7 @@ module spine_stage #(
   output reg [6:0]   out_alloc_rob,
   output reg [11:0]  out_alloc_tag,
   output reg [3:0]   out_alloc_op,
-  output reg [7:0]   out_alloc_status,
+  output reg [1:0]   out_alloc_status,
   output reg         out_alloc_done,
   output reg         out_alloc_ext,
 

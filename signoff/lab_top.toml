@@ -1,10 +1,14 @@
-include = ["signoff/lab_top.limits.toml", "signoff/macros.toml", "signoff/faults.toml"]
+include = ["signoff/lab_top.limits.toml", "signoff/macros.toml", "signoff/faults.toml", "signoff/lab_top.power.toml"]
 design = "design.json"
 patience = 4
 
+# the database judged; an earlier stage can be named while working (-D stage=3_3_place)
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/lab_top/1_synth.v"
-odb = "build/lab_top/6_final.odb"
+odb = "build/lab_top/$stage.odb"
 gds = "build/lab_top/6_final.gds"
 
 [[mode]]
@@ -50,3 +54,72 @@ name = "bank_slice"
 lef = "build/bank_slice/views/bank_slice.lef"
 lib = { slow = "build/bank_slice/views/bank_slice_ss.lib", typical = "build/bank_slice/views/bank_slice_tt.lib", fast = "build/bank_slice/views/bank_slice_ff.lib" }
 gds = "build/bank_slice/6_final.gds"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[0]", "reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]"]
+reason = "the register port's write data is 32 bits wide, and the one writable field, the window base, takes bits 31 to 11"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["csr_ack_toggle", "csr_flush", "csr_toggle", "mgmt_flush", "u_csr_block.g_drops[*].u_drops_sync.d", "u_rx_fifo.core_flush", "u_rx_fifo.g_pointer_sync[*].u_read_sync.d", "u_rx_fifo.g_pointer_sync[*].u_write_sync.d", "u_rx_fifo.rx_flush", "u_tx_fifo.core_flush", "u_tx_fifo.g_pointer_sync[*].u_read_sync.d", "u_tx_fifo.g_pointer_sync[*].u_write_sync.d", "u_tx_fifo.tx_flush"]
+reason = "Gray pointers, Gray drop counts, register-port request and acknowledge toggles and reset flush levels, each through a sync_cell"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_reset_sync.stage1_q", "u_rx_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "asynchronous assertion, release after two rx_clk edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["tx_rst_n"]
+to = ["u_tx_reset_sync.stage1_q", "u_tx_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "asynchronous assertion, release after two tx_clk edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["mgmt_rst_n"]
+to = ["u_mgmt_reset_sync.stage1_q", "u_mgmt_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "asynchronous assertion, release after two mgmt_clk edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
+modes = ["func"]
+reason = "asynchronous assertion, release after two core_clk edges"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.g_entry[*].word"]
+to = ["cmd_data"]
+reason = "rx FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo.g_entry[*].word"]
+to = ["phy_tx_data"]
+reason = "tx FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["csr_addr", "csr_write", "csr_wdata"]
+reason = "register-port request fields, held from the request toggle until its acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["csr_rdata", "csr_error"]
+reason = "register-port response fields, held from the acknowledge toggle until the next request"
