@@ -162,3 +162,8 @@ include scripts/power.mk
 # the checks of a landing, as .ci/run calls them
 ci:
 	bash scripts/ci.sh
+
+# every level to GDS, the sign-off command at every level and the project's own checks (hours; outside CI)
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

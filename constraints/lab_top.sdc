@@ -53,8 +53,13 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
+# each clock's mean arrival is measured once, since every measure walks all registers
+foreach clock {core_clk rx_clk tx_clk mgmt_clk} {
+  set mean_arrival($clock) [at_mean_arrival $clock]
+}
+
 # north interface
-set outside [at_mean_arrival core_clk]
+set outside $mean_arrival(core_clk)
 set memory_inputs [get_ports {mem_req_ready mem_rsp_valid mem_rsp_id* mem_rsp_rdata* mem_rsp_error}]
 set memory_outputs [get_ports {mem_req_valid mem_req_write mem_req_addr* mem_req_be* mem_req_wdata* mem_req_id* mem_rsp_ready}]
 set_input_delay {*}$outside -max 500 $memory_inputs
@@ -63,7 +68,7 @@ set_output_delay {*}$outside -max 500 $memory_outputs
 set_output_delay {*}$outside -min 0 $memory_outputs
 
 # register port
-set outside [at_mean_arrival mgmt_clk]
+set outside $mean_arrival(mgmt_clk)
 set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set register_outputs [get_ports {reg_ack reg_rdata* reg_error}]
 set_input_delay {*}$outside -max 4000 $register_inputs
@@ -76,7 +81,7 @@ set_output_delay {*}$outside -min 0 $register_outputs
 # the ports keep the north interface's 500 ps.
 set scan_outside [expr {$mode eq "shift" ? 4000 : 500}]
 foreach index {0 1 2 3 4 5 6 7 8} clock {rx_clk tx_clk mgmt_clk core_clk core_clk core_clk core_clk core_clk core_clk} {
-  set outside [at_mean_arrival $clock]
+  set outside $mean_arrival($clock)
   set_input_delay {*}$outside -max $scan_outside [get_ports "scan_in\[$index\]"]
   set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$index\]"]
   set_output_delay {*}$outside -max $scan_outside [get_ports "scan_out\[$index\]"]
@@ -88,7 +93,7 @@ foreach index {0 1 2 3 4 5 6 7 8} clock {rx_clk tx_clk mgmt_clk core_clk core_cl
 # their trees to every scan flop, clock gate, reset synchronizer and gated handshake output get the 10 ns shift
 # cycle. A bound from the ports is used rather than a multicycle path, since it also takes precedence over the
 # crossing bounds below, which would otherwise give a core_clk port one core period into every other domain.
-set outside [at_mean_arrival core_clk]
+set outside $mean_arrival(core_clk)
 set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
 if {$mode eq "flow"} {

@@ -527,6 +527,13 @@ Full scan, with every flop scanned but the first stage of each synchronizer
 and the flops of ``reset_sync``. Each chain stays in one clock domain. The
 PHYs join no chain.
 
+Within a chain, neighbours share a clock gate wherever possible. The chain is
+built from runs of flops on one clock net (a gate's output or the root), each
+run in bands of 10 um, and the runs are taken nearest first from the scan
+input. Two gated branches can differ by 25 ps at FF, more than a shift path
+has to spare for hold, so a chain ordered by location alone needed a hold
+buffer on most scan inputs.
+
 .. list-table::
    :header-rows: 1
 

@@ -31,3 +31,29 @@ scan-shift-$(1): $(call level_netlists,$(1)) $(CHECK_CELLS)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+# planted faults in the bank_slice netlist, each of which its check must find
+BAD_DIR = $(BUILD_DIR)/bank_slice/checks/bad
+
+.PHONY: scan-shift-bad xcheck-bad
+
+# the scan input of the 1000th flop in file order is tied low, which cuts its chain there
+$(BAD_DIR)/scan_cut.v: $(call check_netlist,bank_slice)
+	@mkdir -p $(@D)
+	awk '/\.SI\(/ && ++links == 1000 { sub(/\.SI\([^)]*\)/, ".SI(1\047b0)") } 1; END { exit links < 1000 }' $< > $@
+
+scan-shift-bad: $(BAD_DIR)/scan_cut.v $(CHECK_CELLS)
+	! python3 scripts/scan_shift.py --top bank_slice --netlist $< --cells $(CHECK_CELLS) \
+	  $(foreach model,$(wildcard models/*.v),--models $(model)) --clocks core_clk --extra 20 \
+	  --work $(BAD_DIR)/scan_shift | tee $(BAD_DIR)/scan_shift.log
+	grep -q "broken after" $(BAD_DIR)/scan_shift.log
+	grep -q "bits wrong" $(BAD_DIR)/scan_shift.log
+
+# the register behind the credit output loads an unknown value in every cycle
+$(BAD_DIR)/credit_unknown.v: $(call check_netlist,bank_slice)
+	@mkdir -p $(@D)
+	awk '/ \\credit\$$_/ { flop = 1 } flop && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(1\047bx)"); flop = 0; edits++ } 1; END { exit edits != 1 }' $< > $@
+
+xcheck-bad: $(BAD_DIR)/credit_unknown.v $(CHECK_CELLS)
+	! XCHECK_DIR=$(BAD_DIR) CELL_MODELS=$(CHECK_CELLS) scripts/xcheck.sh bank_slice $<
+	grep -q "u_bank0/controls unknown" $(BAD_DIR)/xcheck_bank_slice/run.log

@@ -37,9 +37,9 @@ verdict() {
 
 function_checks() {
     step signoff-lock signoff lock
-    step signoff-lab-top verdict signoff run signoff/lab_top.toml -j "$jobs" --out build/signoff/ci_lab_top --only lock,design,bench,mutants,faults
-    step signoff-front-end verdict signoff run signoff/front_end.toml -j "$jobs" --out build/signoff/ci_front_end --only design,bench,mutants
-    step signoff-bank-slice verdict signoff run signoff/bank_slice.toml -j "$jobs" --out build/signoff/ci_bank_slice --only design,bench,mutants
+    step signoff-lab-top verdict signoff run signoff/lab_top.toml -j "$jobs" --out build/signoff/ci_lab_top --only lock,design,bench,coverage,mutants,faults
+    step signoff-front-end verdict signoff run signoff/front_end.toml -j "$jobs" --out build/signoff/ci_front_end --only design,bench,coverage,mutants
+    step signoff-bank-slice verdict signoff run signoff/bank_slice.toml -j "$jobs" --out build/signoff/ci_bank_slice --only design,bench,coverage,mutants
 }
 
 flow_checks() {
@@ -47,6 +47,11 @@ flow_checks() {
     step early-front-end verdict signoff run signoff/front_end.toml --early build/front_end/3_2_scan_stitch.odb --out build/signoff/ci_front_end.early
     step check-floorplan make NUM_THREADS="$threads" check-floorplan
     step check-floorplan-bad make NUM_THREADS="$threads" check-floorplan-bad
+    step check-routed-bad make NUM_THREADS="$threads" check-routed-bad
+    step power-sources-bad make NUM_THREADS="$threads" POWER_DB=build/lab_top/2_3_pdn.odb power-sources-bad
+    step scan-shift-bad make NUM_THREADS="$threads" scan-shift-bad
+    step xcheck-bad make NUM_THREADS="$threads" xcheck-bad
+    step flat-timing-bad make flat-timing-bad
     step early-bank-slice verdict signoff run signoff/bank_slice.toml --early build/bank_slice/3_3_place.odb --out build/signoff/ci_bank_slice.early
     step early-lab-top verdict signoff run signoff/lab_top.toml --early build/lab_top/3_3_place.odb --out build/signoff/ci_lab_top.early
 }

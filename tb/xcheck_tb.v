@@ -10,6 +10,9 @@ module xcheck_tb;
   reg rx_rst_n = 1'b0;
   reg tx_rst_n = 1'b0;
   reg mgmt_rst_n = 1'b0;
+  reg reg_req = 1'b0;
+  reg reg_write = 1'b0;
+  reg [7:0] reg_addr = 8'd0;
 
   wire         mem_req_valid;
   wire         mem_req_write;
@@ -49,9 +52,9 @@ module xcheck_tb;
     .mem_rsp_id    (7'd0),
     .mem_rsp_rdata (128'd0),
     .mem_rsp_error (1'b0),
-    .reg_req       (1'b0),
-    .reg_write     (1'b0),
-    .reg_addr      (8'd0),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
     .reg_wdata     (32'd0),
     .reg_ack       (reg_ack),
     .reg_rdata     (reg_rdata),
@@ -67,7 +70,7 @@ module xcheck_tb;
   integer samples = 0;
   integer errors = 0;
 
-  task expect_known(input [8*24-1:0] name, input unknown);
+  task automatic expect_known(input [8*24-1:0] name, input unknown);
     begin
       if (unknown) begin
         if (errors < 20)
@@ -95,6 +98,47 @@ module xcheck_tb;
     end
   end
 
+  // partition ports, so that a partition's netlist is judged at its own outputs
+  always @(negedge core_clk) begin
+    if (checking) begin
+      expect_known("u_front_end/cmd_credit", ^dut.u_front_end.cmd_credit === 1'bx);
+      expect_known("u_front_end/req_valid", ^dut.u_front_end.req_valid === 1'bx);
+      expect_known("u_front_end/fwd_valid", ^dut.u_front_end.fwd_valid === 1'bx);
+      expect_known("u_front_end/alloc_valid", ^dut.u_front_end.alloc_valid === 1'bx);
+      expect_known("u_front_end/mreq_valid", ^dut.u_front_end.mreq_valid === 1'bx);
+      expect_known("u_front_end/cmd_error", ^dut.u_front_end.cmd_error === 1'bx);
+      expect_known("u_bank0/controls", ^{dut.u_bank0.ret_valid, dut.u_bank0.credit, dut.u_bank0.free_valid} === 1'bx);
+      expect_known("u_bank1/controls", ^{dut.u_bank1.ret_valid, dut.u_bank1.credit, dut.u_bank1.free_valid} === 1'bx);
+      expect_known("u_bank2/controls", ^{dut.u_bank2.ret_valid, dut.u_bank2.credit, dut.u_bank2.free_valid} === 1'bx);
+      expect_known("u_bank3/controls", ^{dut.u_bank3.ret_valid, dut.u_bank3.credit, dut.u_bank3.free_valid} === 1'bx);
+    end
+  end
+
+  // one access to each register, the counters read back after reset
+  integer accesses = 0;
+  integer acks = 0;
+  integer wait_cycles;
+
+  task register_access(input write, input [7:0] address);
+    begin
+      @(posedge mgmt_clk);
+      reg_req <= 1'b1;
+      reg_write <= write;
+      reg_addr <= address;
+      accesses = accesses + 1;
+      wait_cycles = 0;
+      @(posedge mgmt_clk);
+      while (reg_ack !== 1'b1 && wait_cycles < 64) begin
+        @(posedge mgmt_clk);
+        wait_cycles = wait_cycles + 1;
+      end
+      if (reg_ack === 1'b1)
+        acks = acks + 1;
+      reg_req <= 1'b0;
+      @(posedge mgmt_clk);
+    end
+  endtask
+
   // resets held over ten mgmt cycles, released apart and off every clock edge
   initial begin
     #100.3;
@@ -107,14 +151,24 @@ module xcheck_tb;
     mgmt_rst_n = 1'b1;
     checking = 1'b1;
 
-    repeat (150) @(posedge mgmt_clk);
+    repeat (20) @(posedge mgmt_clk);
+    register_access(1'b0, 8'h00);
+    register_access(1'b1, 8'h04);
+    register_access(1'b0, 8'h04);
+    register_access(1'b0, 8'h08);
+    register_access(1'b0, 8'h0c);
+    register_access(1'b0, 8'h10);
+    register_access(1'b0, 8'h14);
+    repeat (20) @(posedge mgmt_clk);
 
     if (samples == 0)
       $display("XCHECK FAIL: no samples taken");
+    else if (acks != accesses)
+      $display("XCHECK FAIL: %0d of %0d register accesses acknowledged", acks, accesses);
     else if (errors != 0)
       $display("XCHECK FAIL: %0d unknown samples in %0d core cycles", errors, samples);
     else
-      $display("XCHECK PASS: %0d core cycles after reset, every handshake known", samples);
+      $display("XCHECK PASS: %0d core cycles after reset and %0d register accesses, every handshake known", samples, accesses);
     $finish;
   end
 
