@@ -9,7 +9,7 @@ export RTL_DIR ?= rtl
 PYTHON_EXE ?= python3
 
 # the partitions' views come from their routed databases; CI places the top on views of the placed ones
-VIEW_STAGE ?= 3_3_place
+VIEW_STAGE ?= 6_final
 
 PARTITIONS := front_end bank_slice
 LEVELS := $(PARTITIONS) lab_top

@@ -64,6 +64,40 @@ Partition resets: the top passes its synchronized ``core_clk`` reset to each
 partition's ``rst_n`` port (synchronous, active low), which the partition
 registers before use.
 
+Clock trees
+===========
+
+Each level builds its register trees with the tree builder (``BUFx12``
+buffers, clock wires estimated on M5). Three kinds of clock pin stay off
+those trees while they are built and are joined afterwards:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - joined to
+     - target arrival
+   * - SRAM clock
+     - a ``BUFx12`` of its own, fed from the lowest tree net that meets the
+       target, beside that net's tree buffer
+     - the mean arrival at the registers of its clock
+   * - PHY ``word_clk``
+     - as an SRAM
+     - the mean arrival at the registers of ``rx_clk`` or ``tx_clk``
+   * - partition ``core_clk``
+     - as an SRAM, from the root if need be
+     - the top's register mean less the partition's own insertion delay,
+       which its views state
+
+A pin that is still more than 10 ps early gets ``BUFx12`` delay buffers in
+series. The tree builder balances the ungated registers against those behind
+clock gates by a chain of delay buffers at the root, and the flow takes
+buffers out of that chain while the ungated registers are more than 15 ps
+after the mean. The SRAM clock pin carries about 50 fF, so it is never hung
+on a register leaf directly. ``make clock-report-LEVEL`` measures insertion
+and skew at each corner, and holds registers within 30 ps of their mean and
+SRAM, PHY and partition registers within 50 ps of it.
+
 Core pipeline
 =============
 

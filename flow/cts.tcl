@@ -38,9 +38,12 @@ foreach inst [$block getInsts] {
 }
 
 repair_clock_inverters
+# without non-default rules on the clock nets: with them, the first pass of detailed routing of bank_slice had not
+# ended after 30 minutes at eight threads, and without them it took 14 minutes at four
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list BUFx12_ASAP7_75t_L \
   -sink_clustering_enable \
+  -apply_ndr none \
   -repair_clock_nets
 
 # the SS arrival of a clock at a pin, in ps

@@ -29,5 +29,6 @@ set strap_pitch_m5 5.4
 set strap_pitch_m6 5.4
 
 # placement
-set place_density 0.62
+# at 0.62 the cells packed at 60 to 68% toward the pins and left the north quarter of the slice empty
+set place_density 0.50
 set repair_timing_passes 1

@@ -33,5 +33,5 @@ set strap_pitch_m5 5.4
 set strap_pitch_m6 5.4
 
 # placement
-set place_density 0.64
+set place_density 0.54
 set repair_timing_passes 1
