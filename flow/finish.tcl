@@ -6,8 +6,10 @@ set ::clock_tree_built 1
 load_design
 
 # fill
-# plain fillers only, because decap cells placed after routing can break M1 spacing to the wires beside them
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# plain fillers only, because decap cells placed after routing can break M1 spacing to the wires beside them.
+# each gap takes fillers of its neighbours' threshold flavour, which the placer matches by implant layer.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 
