@@ -42,12 +42,6 @@ foreach master {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64 serdes_rx_ph
   set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$master]
 }
 
-# constant partition outputs
-# front_end issues only the statuses 8'h00 to 8'h02 and ties alloc_status[7:2] low, so its view has no arc for
-# them. Case analysis carries the constant into the spine registers, which would otherwise have no constraint.
-set_case_analysis 0 [get_pins {u_front_end/alloc_status[2] u_front_end/alloc_status[3] u_front_end/alloc_status[4]}]
-set_case_analysis 0 [get_pins {u_front_end/alloc_status[5] u_front_end/alloc_status[6] u_front_end/alloc_status[7]}]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
