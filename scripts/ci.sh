@@ -52,6 +52,7 @@ flow_checks() {
     step scan-shift-bad make NUM_THREADS="$threads" scan-shift-bad
     step xcheck-bad make NUM_THREADS="$threads" xcheck-bad
     step flat-timing-bad make flat-timing-bad
+    step phy-drop-bad make phy-drop-bad
     step early-bank-slice verdict signoff run signoff/bank_slice.toml --early build/bank_slice/3_3_place.odb --out build/signoff/ci_bank_slice.early
     step early-lab-top verdict signoff run signoff/lab_top.toml --early build/lab_top/3_3_place.odb --out build/signoff/ci_lab_top.early
 }

@@ -1,6 +1,6 @@
 POWER_DB ?= $(BUILD_DIR)/lab_top/2_3_pdn.odb
 
-.PHONY: power-sources power-sources-bad
+.PHONY: power-sources power-sources-bad phy-drop phy-drop-bad
 
 # feed points of the top's IR check, from the grid as it was last built; the flow is not rerun here
 power-sources:
@@ -21,3 +21,13 @@ power-sources-bad:
 	test ! -e $(power_bad)/lab_top.power.toml
 	test $$(grep -c "^FAIL VDD bump at (201.00, [0-9.]*): nearest VDD strap" $(power_bad)/power_sources.log) -eq 5
 	@echo "power-sources-bad: the generator named the five bumps that lost their strap"
+
+# the static drop at the PHYs' supply pins, from the top's sign-off IR check
+phy-drop:
+	python3 scripts/phy_drop.py --ir $(BUILD_DIR)/signoff/lab_top/ir
+
+# voltage files with the RX PHY's VDD pin 12 mV down, which must fail the top's 1.7% share
+phy-drop-bad:
+	! python3 scripts/phy_drop.py --ir tests/cases/phy_drop_high > $(BUILD_DIR)/phy_drop_bad.log
+	grep -q "^FAIL u_rx_phy VDD drops 1.714%" $(BUILD_DIR)/phy_drop_bad.log
+	@echo "phy-drop-bad: the check named the RX PHY's drop"
