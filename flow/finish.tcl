@@ -1,7 +1,7 @@
 set corners {SS FF}
 source flow/common.tcl
 
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 set ::clock_tree_built 1
 load_design
 
