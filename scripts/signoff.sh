@@ -9,6 +9,9 @@ threads=${SIGNOFF_THREADS:-8}
 jobs=${SIGNOFF_JOBS:-4}
 export VIEW_STAGE=6_final
 
+# SIGNOFF_RECORD=1 writes each level's main figures to runs/signoff.csv, to be committed after a change that moves them
+record=${SIGNOFF_RECORD:+--record}
+
 step() {
     local name=$1
     shift
@@ -24,7 +27,7 @@ step() {
 # only SIGNOFF PASS signs a level off; the verdict line is kept beside the result
 verdict() {
     local log=$out/signoff-$1.log
-    signoff run signoff/$1.toml -j "$jobs" --out build/signoff/$1 > $log 2>&1
+    signoff run signoff/$1.toml -j "$jobs" $record --out build/signoff/$1 > $log 2>&1
     tail -n 1 $log
     tail -n 1 $log | grep -q '^SIGNOFF PASS'
 }
