@@ -177,5 +177,6 @@ foreach bterm [$block getBTerms] {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
+global_connect
 
 write_stage 3_2_scan_stitch
