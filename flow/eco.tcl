@@ -21,7 +21,7 @@ set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 if {$setup < 0 || $hold < 0} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin 5
+  repair_timing -setup -setup_margin 10
   repair_timing -hold -hold_margin 3
   detailed_placement
   check_placement -verbose

@@ -143,6 +143,50 @@ clock tree on. Area is the standard-cell area.
      - 
      - 6,013
      - ``p4_bank_route.rst``
+   * - P5
+     - ``bank_slice``
+     - clock tree
+     - +15.2
+     - 0
+     - +2.0 (FF)
+     -
+     -
+     -
+     - 5,759
+     - ``p5_bank_clock.rst``
+   * - P6
+     - ``bank_slice``
+     - detailed route, first pass (four stopped runs)
+     -
+     -
+     -
+     -
+     - 6,334 after the first pass
+     -
+     -
+     - ``p6_route_ndr.rst``
+   * - P7
+     - ``bank_slice`` (sign-off, extracted)
+     - GDS
+     - +13.4
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 13,416
+     - 2,915
+     - ``p7_first_pass.rst``
+   * - P7
+     - ``front_end`` (sign-off, extracted)
+     - GDS
+     - -11.4
+     - -12.1
+     - -2.4 (FF)
+     - 0
+     - 0
+     - 27,795
+     - 5,722
+     - ``p7_first_pass.rst``
    * - S32, S64
      - ``front_end`` synthesis at 32 and 64 entries, ``ext_queue`` of 16
      - synthesis
