@@ -13,7 +13,8 @@ set core_margin 1.08
 set top_layer M7
 set pin_layers {M4 M5}
 set strip 6.48
-set rx_column 12.0
+# the column holds rx_fifo, 1,520 um2 of cells, at about a third
+set rx_column 24.0
 set phy_keepout 6.0
 set channel 4.32
 set spine_band 20.52
