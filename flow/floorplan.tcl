@@ -142,19 +142,6 @@ if {$level eq "lab_top"} {
     place_macro -macro_name [$inst getName] -location [list $rob_x [snap $y 0.27]] -orientation [facing $master west]
     set y [expr {$y + $rob_height + $sram_channel}]
   }
-
-  # rx_fifo stays west of front_end. The partitions block M1 to M6 and M7 runs north to south, so a FIFO flop
-  # placed east of front_end needs its 256 PHY data bits and its clock across it, which overflowed global routing.
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block rx_column]
-  odb::dbBox_create $region [ord::microns_to_dbu [expr {$rx_x + $phy_width + $phy_keepout}]] \
-    [ord::microns_to_dbu $core_lly] [ord::microns_to_dbu $front_end_x] [ord::microns_to_dbu $core_ury]
-  set group [odb::dbGroup_create $region rx_column]
-  foreach inst [$block getInsts] {
-    if {[string match u_rx_fifo.* [$inst getName]]} {
-      $group addInst $inst
-    }
-  }
 } else {
   # SRAM columns
   # a column holds the macros that share one enable net, so that a whole row of data sits in one column.

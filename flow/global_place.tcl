@@ -7,9 +7,10 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # the scan inputs are not wired yet, so the chains take no part in this placement.
+set routability [expr {[info exists routability_driven] && !$routability_driven ? {} : {-routability_driven}}]
 global_placement -density $place_density \
   -timing_driven \
-  -routability_driven \
+  {*}$routability \
   -pad_left 1 \
   -pad_right 1
 

@@ -41,4 +41,7 @@ set strap_pitch_m7 10.8
 
 # placement
 set place_density 0.60
+# the partitions leave the top only M7 over two thirds of its core, which the routability mode read as overflow in
+# most tiles. It inflated cells until global placement diverged.
+set routability_driven 0
 set repair_timing_passes 1
