@@ -2,7 +2,7 @@
 LAB integration notes
 =====================
 
-LAB is delivered as the hard block ``lab_top``, about 412 x 212 um, with the
+LAB is delivered as the hard block ``lab_top``, 437.18 x 217.08 um, with the
 RX PHY inside its west edge and the TX PHY inside its east edge. Commands
 enter from the RX PHY, the DRAM controller sits against the north edge, and
 the register port, clocks, resets and scan pins are on the south edge. The
@@ -110,10 +110,10 @@ Power
 The block has one supply, ``VDD``, and one ground, ``VSS``. Its top grid ends
 in M8 horizontal and M9 vertical straps that must be fed at the bump
 positions below, given from the lower-left corner of the block in um. Each
-rail lies on a grid of 39 um in x and 40 um in y, and the two rails are offset
-by 19.5 um in x, so no point of the block is more than about 41 um from a
-source of either rail. The x pitch is 39 um rather than 40 so that both rails
-land on the straps over both PHYs with every pad inside the block.
+rail's columns start on the RX PHY's own M9 straps and divide the 405 um from
+the RX PHY to the TX PHY into eleven equal steps of 36.818 um, so that the
+same columns fall on the TX PHY's straps. Rows are 40 um apart. No point of
+the block is more than about 40 um from a source of either rail.
 
 .. list-table::
    :header-rows: 1
@@ -123,21 +123,22 @@ land on the straps over both PHYs with every pad inside the block.
      - y
      - count
    * - ``VDD``
-     - 6 + 39 i, i = 0 to 10 (6 to 396)
+     - 4.880 + 36.818 i, i = 0 to 11 (4.880 to 409.880)
      - 26 + 40 j, j = 0 to 4 (26 to 186)
-     - 55
+     - 60
    * - ``VSS``
-     - 25.5 + 39 i, i = 0 to 10 (25.5 to 415.5)
+     - 27.380 + 36.818 i, i = 0 to 11 (27.380 to 432.380)
      - 26 + 40 j, j = 0 to 4 (26 to 186)
-     - 55
+     - 60
 
 Three positions of each rail lie on the straps over each PHY: ``VDD`` at
-x = 6 and ``VSS`` at x = 25.5 over the RX PHY, ``VDD`` at x = 396 and ``VSS``
-at x = 415.5 over the TX PHY, all at y = 66, 106 and 146. Each of them carries
-about 19 mA of a PHY's 57 mA per rail. If the outline changes, the same rule
-is kept and the positions move with it. The sign-off IR check places each
-position on the M9 strap of its rail beneath it (``make power-sources``, which
-fails on a position that has no such strap within reach of a 16 um pad).
+x = 4.880 and ``VSS`` at x = 27.380 over the RX PHY, ``VDD`` at x = 409.880
+and ``VSS`` at x = 432.380 over the TX PHY, all at y = 66, 106 and 146. Each
+of them carries about 19 mA of a PHY's 57 mA per rail. If the outline
+changes, the same rule is kept and the positions move with it. The sign-off
+IR check places each position on the M9 strap of its rail beneath it
+(``make power-sources``, which fails on a position that has no such strap
+within reach of a 16 um pad).
 
 The static IR drop of the block is checked with these sources and with the
 macro power of the requirements (3 mW for each 256x64 SRAM, 2 mW for each

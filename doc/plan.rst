@@ -903,11 +903,13 @@ for them.
 Floorplan
 =========
 
-The floorplan below is the one placed in run P3 (``runs/runs.rst``), with the
-partitions sized from their first synthesis. The first floorplan of the
-architecture, from an assumed 0.17 um2 per placed cell, put the die at about
-412 x 212 um, and the synthesized areas moved it little. Coordinates are those
-of the top's die (422.17 x 217.08 um, core inset 1.08 um).
+The floorplan below is the one of run P7 (``runs/runs.rst``), with the
+partitions sized from their first synthesis and the RX column widened from
+12 to 24 um to hold ``rx_fifo`` (its 1,520 um2 of cells had spilled east of
+``front_end`` and overflowed the top's global route). The first floorplan of
+the architecture, from an assumed 0.17 um2 per placed cell, put the die at
+about 412 x 212 um. Coordinates are those of the top's die (437.18 x
+217.08 um, core inset 1.08 um).
 
 .. list-table::
    :header-rows: 1
@@ -921,19 +923,19 @@ of the top's die (422.17 x 217.08 um, core inset 1.08 um).
      - 33.50 to 183.50
      - ``u_rx_phy`` (R0), 6 um cell keep-out
    * - RX column
-     - 37.08 to 49.25
+     - 37.08 to 61.34
      - full core height
      - ``rx_fifo``, reset synchronizers, ``rx_clk`` tree
    * - ``front_end``
-     - 49.25 to 102.82
+     - 61.34 to 114.91
      - 8.64 to 210.06
      - ``u_front_end`` (R0), 53.57 x 201.42 um
    * - bank row north
-     - 107.14 to 225.94, 230.26 to 349.06
+     - 119.23 to 238.03, 242.35 to 361.15
      - 118.80 to 209.52
      - ``u_bank0``, ``u_bank1`` (R0, pins south), 118.80 x 90.72 um each
    * - spine band
-     - 107.14 to 349.06
+     - 119.23 to 361.15
      - 98.28 to 118.80
      - both ``spine_stage`` taps and the bus wiring
    * - bank row south
@@ -941,12 +943,12 @@ of the top's die (422.17 x 217.08 um, core inset 1.08 um).
      - 7.56 to 98.28
      - ``u_bank2``, ``u_bank3`` (MX, pins north)
    * - reorder region
-     - 349.06 to 385.08
+     - 361.15 to 400.08
      - full core height
-     - three ``fakeregfile_128x64`` at x 376.70 (R0, pins west),
+     - three ``fakeregfile_128x64`` at x 391.39 (R0, pins west),
        ``reorder_buffer``, ``resp_encoder``, ``tx_fifo``
    * - TX PHY
-     - 391.08 to 421.08
+     - 406.08 to 436.08
      - 33.50 to 183.50
      - ``u_tx_phy`` (R0), 6 um cell keep-out
    * - north and south strips

@@ -9,17 +9,17 @@ power-sources:
 	  { grep "^FAIL" $(BUILD_DIR)/power/power_sources.log; exit 1; }
 	@tail -n 1 $(BUILD_DIR)/power/power_sources.log
 
-# the grid without the VDD strap under the bump column at x = 201, whose five bumps must be named
+# the grid without the VDD strap under the bump column at x = 189, whose five bumps must be named
 power_bad = $(BUILD_DIR)/power/bad
 power-sources-bad:
 	@mkdir -p $(power_bad)
 	@rm -f $(power_bad)/lab_top.power.toml
-	POWER_DB=$(POWER_DB) BAD_DB=$(power_bad)/2_3_pdn.odb BAD_STRAP_X=201 \
+	POWER_DB=$(POWER_DB) BAD_DB=$(power_bad)/2_3_pdn.odb BAD_STRAP_X=189 \
 	  $(OPENROAD) -log $(power_bad)/make_bad.log scripts/make_bad_power_grid.tcl > /dev/null
 	! POWER_DB=$(power_bad)/2_3_pdn.odb POWER_TOML=$(power_bad)/lab_top.power.toml \
 	  $(OPENROAD) -log $(power_bad)/power_sources.log scripts/power_sources.tcl > /dev/null
 	test ! -e $(power_bad)/lab_top.power.toml
-	test $$(grep -c "^FAIL VDD bump at (201.00, [0-9.]*): nearest VDD strap" $(power_bad)/power_sources.log) -eq 5
+	test $$(grep -c "^FAIL VDD bump at (188.97, [0-9.]*): nearest VDD strap" $(power_bad)/power_sources.log) -eq 5
 	@echo "power-sources-bad: the generator named the five bumps that lost their strap"
 
 # the static drop at the PHYs' supply pins, from the top's sign-off IR check

@@ -11,11 +11,6 @@ proc microns {value} {
   return [expr {$value / double($units)}]
 }
 
-# bump rule of the integration notes, from the die's lower-left corner
-set bump_pitch_x 39.0
-set bump_pitch_y 40.0
-set bump_y 26.0
-set bump_x {VDD 6.0 VSS 25.5}
 set pad_width 16.0
 set phy_positions 3
 
@@ -30,6 +25,37 @@ foreach net {VDD VSS} {
   }
   dict set m9 $net $straps
 }
+
+# bump rule of the integration notes
+# each rail's columns start on the RX PHY's own straps (VDD the westmost, VSS the eastmost) and divide the distance
+# between the two PHYs into equal steps of at most 40 um, so that the same columns fall on the TX PHY's straps.
+# rows are 40 um apart from 26 um.
+set phys {}
+foreach inst [$block getInsts] {
+  if {[string match serdes_*_phy [[$inst getMaster] getName]]} {
+    dict set phys [[$inst getMaster] getName] $inst
+  }
+}
+set rx_box [[dict get $phys serdes_rx_phy] getBBox]
+set distance [microns [expr {[[[dict get $phys serdes_tx_phy] getBBox] xMin] - [$rx_box xMin]}]]
+set bump_pitch_x [expr {$distance / ceil($distance / 40.0)}]
+set bump_pitch_y 40.0
+set bump_y 26.0
+foreach net {VDD VSS} pick {min max} {
+  set centres {}
+  foreach box [dict get $m9 $net] {
+    set centre [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    if {$centre > [microns [$rx_box xMin]] && $centre < [microns [$rx_box xMax]]} {
+      lappend centres $centre
+    }
+  }
+  if {![llength $centres]} {
+    error "no $net strap on M9 over the RX PHY"
+  }
+  dict set bump_x $net [expr {[tcl::mathfunc::$pick {*}$centres] - [microns [$die xMin]]}]
+}
+puts [format "bump columns every %.3f um from VDD x = %.3f and VSS x = %.3f" $bump_pitch_x \
+  [dict get $bump_x VDD] [dict get $bump_x VSS]]
 
 # each bump onto the nearest strap of its net under it
 # a pad connects only to a strap that lies wholly under it, so the strap's centre line may be at most half the pad
