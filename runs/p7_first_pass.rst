@@ -83,3 +83,38 @@ The causes, and what followed in later commits (not yet in a full pass):
   after routing and routes the block again along its guides.
 - ``record``: ``runs/signoff.csv`` held no row. It is written by
   ``SIGNOFF_RECORD=1 make signoff``.
+
+The top
+-------
+
+The top's global route overflowed. After three extra passes the global
+router reported (copy of the top's clock-tree database, same settings as the
+flow)::
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2        782295   255763     32.69%       5 /  1 /  9839
+   M4        770759   228128     29.60%       8 /  1 / 18504
+   Total    4269075   965109     22.61%      18 / 10 / 39909
+
+Nearly all of the overflow lay over ``front_end`` and ``u_bank0``, where the
+partitions block M1 to M6 and the top has only M7, which runs north to south.
+The nets were ``phy_rx_data`` and the gated clocks of ``rx_fifo``: its cells
+(1,520 um2) did not fit the 12 um RX column at the placement density, and
+the placer put FIFO flops east of ``front_end``. The flow's own run of the
+same stage was stopped after 36 minutes of extra passes.
+
+The RX column is now 24 um wide, which makes the die 437.18 um wide. A region
+that held ``rx_fifo`` in the column was tried and dropped: the scan swap
+renames the flops, so only 18 cells were left in the region's group, and
+global placement diverged at once (``GPL-0304``). Global placement of the
+top in routability mode read overflow in 62% of its tiles (all over the
+partitions) and inflated cells until it diverged (seen in CI at
+``6f16e70``); without that mode it converged at 0.10 overflow in 388
+iterations. The top's flow was started again on the wider floorplan at
+``f6d0e52``, with the partitions of this run kept (``make -o`` on their
+views and GDS, since their scripts' changes since ``3aba67b`` touch only the
+top).
+
+Not run in P7: sign-off of the top, flat timing, the clock report, scan
+shift and the four-state run on the final netlists, and the PHY keep-out
+check on the routed top.

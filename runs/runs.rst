@@ -187,6 +187,17 @@ clock tree on. Area is the standard-cell area.
      - 27,795
      - 5,722
      - ``p7_first_pass.rst``
+   * - P7
+     - ``lab_top`` (RX column 12 um)
+     - global route (stopped)
+     - +13.6 after the tree
+     - 0
+     - -5.8 (FF) after the tree
+     - 39,909 after three extra passes
+     - not reached
+     -
+     -
+     - ``p7_first_pass.rst``
    * - S32, S64
      - ``front_end`` synthesis at 32 and 64 entries, ``ext_queue`` of 16
      - synthesis
