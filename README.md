@@ -18,12 +18,14 @@ level `lab_top` with two hardened partitions, `front_end` (once) and
 `front_end` column, bank rows north and south of the spine band, reorder
 buffer macros and TX PHY east.
 
-**Status: not signed off.** Every level has been built from a clean
-checkout by `make signoff` (run P7 in runs/runs.rst), and the sign-off
-command has run at each level in both modes. The partitions are routed with
-no router violation and have GDS. The open items, each with its figure,
-stand in `signoff/pending`. RTL freeze is declared at commit `a081dc4` (see
-below).
+**Status: not signed off.** `make signoff` has run from a clean checkout
+(run P7 in runs/runs.rst). Both partitions are routed with no router
+violation, have GDS, and have been through every check of the sign-off
+command in both modes. The top's first global route overflowed because the
+RX column was too narrow for `rx_fifo`; the column is now 24 um wide and the
+top is being rebuilt, so the top's sign-off and flat timing have not run.
+The open items, each with its figure, stand in `signoff/pending`. RTL freeze
+is declared at commit `a081dc4` (see below).
 
 ## Targets and results
 
@@ -42,8 +44,9 @@ row says otherwise.
 | sustained rate | 100% of PHY word cycles | 100.0% | `+test=workload` |
 | read latency, rx_fifo to tx_fifo | at most 16 core cycles | 16 (15 by the pipeline table; the bench counts the later edge when a tx edge maps to two) | `+test=workload` |
 | static IR drop per rail | 0.3% per partition, 1.7% at the top | bank_slice 0.333% (VDD), front_end 1.09% (VDD), both at SRAMs | run P7 |
-| flat setup and hold, both modes, extracted | met | not run yet | |
-| keep-outs and strap rule, routed top | hold | not run yet | |
+| flat setup and hold, both modes, extracted | met | not run (the top is not routed yet) | |
+| keep-outs and strap rule, routed top | hold | not run (the top is not routed yet) | |
+| die outline at the required utilizations | bank_slice 52%, front_end 54%, channels at most 12 um | 437.18 x 217.08 um; bank_slice 118.80 x 90.72 um (51.9%), front_end 53.57 x 201.42 um (53.8%), channels 4.32 um | run P7 floorplan |
 
 ## RTL freeze
 
@@ -98,7 +101,7 @@ Verilator, Icarus Verilog, KLayout, Python 3, and rumur (Debian package, for
 |---|---|
 | `signoff`, `bank_slice` (run P7) | FAIL: 25 checks pass; `ir` (0.333% against 0.3%), `electrical` (`scan_out` without a port buffer) and `record` (no row yet) fail |
 | `signoff`, `front_end` (run P7) | FAIL: 25 checks pass; `slack` (setup -11.4 ps, hold -2.4 ps, two port paths each), `ir` (1.09%) and `record` fail |
-| `signoff`, `lab_top` | not run yet in P7 |
+| `signoff`, `lab_top` | not run in P7: the first global route overflowed by 39,909 (see runs/p7_first_pass.rst) |
 | `signoff` mutants, `lab_top` | cannot run: the mutant flow removes keep attributes and sweeps the input-only TX PHY black box with the whole return path, so the unmutated bench fails (tried again with sign-off 1.6d). This is listed as a fault of the tool in `signoff/pending`. The planted faults of `signoff/faults.toml` (check `faults`, 8 of 8 caught) and the partitions' own mutant runs, which pass, stand in. |
 | coverage | 100% of lines and branches at every level; in CI |
 | floorplan and scan settings (`make check-floorplan`) | pass at every level, and fail on the bad database of `scripts/make_bad_floorplan.tcl` |
