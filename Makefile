@@ -92,6 +92,10 @@ $(BUILD_DIR)/$(1)/6_final.gds: $(BUILD_DIR)/$(1)/hash/6_final.odb.content $(call
 
 $(BUILD_DIR)/$(1)/reports/layout.png: $(BUILD_DIR)/$(1)/hash/3_3_place.odb.content flow/image.py
 	$(PYTHON_EXE) flow/image.py $(1) $(BUILD_DIR)/$(1)
+
+# the routing layers of the final GDS
+$(BUILD_DIR)/$(1)/reports/route.png: $(BUILD_DIR)/$(1)/6_final.gds flow/gds_image.py
+	$(PYTHON_EXE) flow/gds_image.py $$< $$@
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

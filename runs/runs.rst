@@ -224,3 +224,7 @@ clock tree on. Area is the standard-cell area.
 Layout pictures of run P3 (``bank_slice`` unchanged since P2): ``lab_top_place.png``, ``front_end_place.png`` and
 ``bank_slice_place.png`` in this folder (outlines of macros and placed cells,
 drawn by ``flow/image.py``).
+
+``bank_slice_route.png`` shows the routed ``bank_slice`` of run P7 (M2 to M6
+and the four SRAM outlines), drawn from its GDS by ``flow/gds_image.py``
+(``make build/bank_slice/reports/route.png``).

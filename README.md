@@ -16,7 +16,8 @@ level `lab_top` with two hardened partitions, `front_end` (once) and
 
 `lab_top` after detailed placement (run P3 in runs/runs.rst): RX PHY west,
 `front_end` column, bank rows north and south of the spine band, reorder
-buffer macros and TX PHY east.
+buffer macros and TX PHY east. The routed `bank_slice` of run P7 is in
+runs/bank_slice_route.png.
 
 **Status: not signed off.** `make signoff` has run from a clean checkout
 (run P7 in runs/runs.rst). Both partitions are routed with no router
