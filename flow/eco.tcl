@@ -21,7 +21,9 @@ set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 if {$setup < 0 || $hold < 0} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin 10
+
+  # buffer removal crashed this step twice on the routed front_end (segmentation fault in UnbufferMove::doMove)
+  repair_timing -setup -setup_margin 10 -skip_buffer_removal
   repair_timing -hold -hold_margin 3
   detailed_placement
   check_placement -verbose
