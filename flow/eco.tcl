@@ -41,6 +41,10 @@ if {$setup < 0 || $hold < 0} {
   # the router's result depends on its thread count, so the count is fixed here as in routing
   set_thread_count 8
   detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+  write_stage 5_3_eco
+} else {
+  # extraction rewrites every routed wire in an order of its own and drops the router's end extensions, which left
+  # bank_slice with thousands of spacing and via enclosure errors, so a block that needs no repair keeps its
+  # routed database as it was
+  file copy -force $build/5_2_route.odb $build/5_3_eco.odb
 }
-
-write_stage 5_3_eco
