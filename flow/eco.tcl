@@ -47,4 +47,6 @@ if {$setup < 0 || $hold < 0} {
   # bank_slice with thousands of spacing and via enclosure errors, so a block that needs no repair keeps its
   # routed database as it was
   file copy -force $build/5_2_route.odb $build/5_3_eco.odb
+  # the copy keeps the routed database's date, which make would take as out of date
+  file mtime $build/5_3_eco.odb [clock seconds]
 }
