@@ -79,9 +79,9 @@ route-$(1): $(BUILD_DIR)/$(1)/hash/5_2_route.odb.content
 final-$(1): $(BUILD_DIR)/$(1)/6_final.gds
 
 # the kit's cell layouts merged into the routed DEF, with the layer map of the platform's .lyt; the SRAM models
-# have no layout and stay empty cells
+# and the PHY black boxes have no layout and stay empty cells
 $(BUILD_DIR)/$(1)/6_final.gds: $(BUILD_DIR)/$(1)/hash/6_final.odb.content $(call block_gds,$(1))
-	GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -rd design_name=$(1) \
+	GDS_ALLOW_EMPTY='fake.*|serdes_.*' $(KLAYOUT) -zz -rd design_name=$(1) \
 	  -rd in_def=$(BUILD_DIR)/$(1)/6_final.def \
 	  -rd in_files="$(cell_gds) $(call block_gds,$(1))" \
 	  -rd seal_file= \
