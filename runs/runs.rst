@@ -198,6 +198,50 @@ clock tree on. Area is the standard-cell area.
      -
      -
      - ``p7_first_pass.rst``
+   * - P8
+     - ``bank_slice`` (sign-off, extracted)
+     - GDS, SIGNOFF PASS
+     - +12.8
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0
+     - 13,418
+     - 2,916
+     - ``p8_full_pass.rst``
+   * - P8
+     - ``front_end`` (sign-off, extracted)
+     - GDS
+     - +15.6
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0
+     - 27,761
+     - 5,720
+     - ``p8_full_pass.rst``
+   * - P8
+     - ``lab_top`` (RX column 24 um)
+     - global route, repaired (detailed routing under way at the end)
+     - -97.7
+     - -286.5
+     - -41.4 (FF)
+     - 0 after 39 extra passes
+     - not reached
+     -
+     - 70,656
+     - ``p8_full_pass.rst``
+   * - P8 trial
+     - ``lab_top`` (clock tree of ``f6d0e52``, sign-off, extracted)
+     - GDS
+     - -51.6
+     - not kept
+     - -191.2 (FF)
+     - 0
+     - 0 router violations
+     -
+     - 70,695 at routing
+     - ``p8_full_pass.rst``
    * - S32, S64
      - ``front_end`` synthesis at 32 and 64 entries, ``ext_queue`` of 16
      - synthesis

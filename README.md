@@ -19,34 +19,38 @@ level `lab_top` with two hardened partitions, `front_end` (once) and
 buffer macros and TX PHY east. The routed `bank_slice` of run P7 is in
 runs/bank_slice_route.png.
 
-**Status: not signed off.** `make signoff` has run from a clean checkout
-(run P7 in runs/runs.rst). Both partitions are routed with no router
-violation, have GDS, and have been through every check of the sign-off
-command in both modes. The top's first global route overflowed because the
-RX column was too narrow for `rx_fifo`; the column is now 24 um wide and the
-top is being rebuilt, so the top's sign-off and flat timing have not run.
-The open items, each with its figure, stand in `signoff/pending`. RTL freeze
-is declared at commit `a081dc4` (see below).
+**Status: not signed off.** `make signoff` ran from a clean checkout in
+run P8 (runs/p8_full_pass.rst), with three flow faults fixed on the way.
+`bank_slice` gives SIGNOFF PASS. `front_end` is routed and clean but fails
+the clock check on one pin's slew, and its IR drop stands pending. The top
+of `main` was routed globally with no overflow but had not finished
+detailed routing when the pass ended. The sign-off command and flat timing
+ran on a trial top instead, routed from an earlier clock tree with the
+partitions of P8. Both fail, mainly on hold (-191 ps) and clock skew, whose
+cause is the shape of the top's clock tree around the partitions. The open
+items, each with its figure, stand in `signoff/pending`. RTL freeze is
+declared at commit `a081dc4` (see below).
 
 ## Targets and results
 
-Figures are those of the sign-off command on the final layouts of run P7,
+Figures are those of the sign-off command on the final layouts of run P8,
 at SS (0.63 V, 100 C) with 5% OCV for setup and at FF for hold, unless the
-row says otherwise.
+row says otherwise. Top figures marked *trial* come from the trial top of
+P8 (see Status).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 900 MHz, WNS >= 0 | bank_slice +13.4 ps, front_end -11.4 ps (2 port paths) | run P7 |
-| hold at FF | WNS >= 0 | bank_slice +4.8 ps, front_end -2.4 ps (2 port paths) | run P7 |
-| placed cells, all levels | about 107,000 | bank_slice 13,416 each, front_end 27,795 (clock, hold and fill aside: see doc/plan.rst) | run P7 |
-| synthesized cells | bank_slice about 18,000, front_end about 22,000, top about 13,000 | 11,127, 22,615 | run P7 |
+| core clock, setup at SS | 900 MHz, WNS >= 0 | bank_slice +12.8 ps, front_end +15.6 ps, top -51.6 ps (trial) | run P8 |
+| hold at FF | WNS >= 0 | bank_slice +2.7 ps, front_end +2.2 ps, top -191.2 ps (trial) | run P8 |
+| flat setup and hold, both modes, extracted | met | FLAT FAIL: setup -77.2 ps (func SS), hold -191.2 ps (FF); PHY paths met (setup +152.5 ps, hold +11.5 ps) (trial top) | run P8 |
+| placed cells, all levels | about 107,000 | bank_slice 13,418 each, front_end 27,761 (clock, hold and fill aside: see doc/plan.rst) | run P8 |
+| synthesized cells | bank_slice about 18,000, front_end about 22,000, top about 13,000 | 11,127, 22,615 | run P8 |
 | utilization at floorplan | bank_slice 52%, front_end 54% | 51.9%, 53.8% | run P3 |
 | SLVT share | at most 25% of cells | 8.6% at placement | run P3 |
 | sustained rate | 100% of PHY word cycles | 100.0% | `+test=workload` |
 | read latency, rx_fifo to tx_fifo | at most 16 core cycles | 16 (15 by the pipeline table; the bench counts the later edge when a tx edge maps to two) | `+test=workload` |
-| static IR drop per rail | 0.3% per partition, 1.7% at the top | bank_slice 0.333% (VDD), front_end 1.09% (VDD), both at SRAMs | run P7 |
-| flat setup and hold, both modes, extracted | met | not run (the top is not routed yet) | |
-| keep-outs and strap rule, routed top | hold | not run (the top is not routed yet) | |
+| static IR drop per rail | 0.3% per partition, 1.7% at the top | bank_slice 0.270%, front_end 0.470% at a two-port macro, top 5.08% at a reorder-buffer macro (trial, without the macro straps) | run P8 |
+| keep-outs and strap rule, routed top | hold | hold: 51,098 checks, 0 failed (trial) | run P8 |
 | die outline at the required utilizations | bank_slice 52%, front_end 54%, channels at most 12 um | 437.18 x 217.08 um; bank_slice 118.80 x 90.72 um (51.9%), front_end 53.57 x 201.42 um (53.8%), channels 4.32 um | run P7 floorplan |
 
 ## RTL freeze
@@ -100,17 +104,18 @@ Verilator, Icarus Verilog, KLayout, Python 3, and rumur (Debian package, for
 
 | check | state |
 |---|---|
-| `signoff`, `bank_slice` (run P7) | FAIL: 25 checks pass; `ir` (0.333% against 0.3%), `electrical` (`scan_out` without a port buffer) and `record` (no row yet) fail |
-| `signoff`, `front_end` (run P7) | FAIL: 25 checks pass; `slack` (setup -11.4 ps, hold -2.4 ps, two port paths each), `ir` (1.09%) and `record` fail |
-| `signoff`, `lab_top` | not run in P7: the first global route overflowed by 39,909 (see runs/p7_first_pass.rst) |
+| `signoff`, `bank_slice` (run P8) | **SIGNOFF PASS**, 27 checks |
+| `signoff`, `front_end` (run P8) | FAIL: `clocks` (one clock pin's slew 65.1 ps against 60 ps at TT); `ir` (0.470% against 0.3%) pending; every other check passes |
+| `signoff`, `lab_top` (run P8, trial top) | FAIL: `slack`, `clocks`, `electrical`, `ir`, `lvs` and `rtl` fail, `mutants` is open, 18 checks pass (figures in runs/p8_full_pass.rst) |
 | `signoff` mutants, `lab_top` | cannot run: the mutant flow removes keep attributes and sweeps the input-only TX PHY black box with the whole return path, so the unmutated bench fails (tried again with sign-off 1.6d). This is listed as a fault of the tool in `signoff/pending`. The planted faults of `signoff/faults.toml` (check `faults`, 8 of 8 caught) and the partitions' own mutant runs, which pass, stand in. |
 | coverage | 100% of lines and branches at every level; in CI |
 | floorplan and scan settings (`make check-floorplan`) | pass at every level, and fail on the bad database of `scripts/make_bad_floorplan.tcl` |
-| keep-outs and strap rule, routed top (`make check-routed`) | fails on the planted wire and cell of `scripts/make_bad_routed.tcl`; the routed top not checked yet |
-| clock report (`make clock-report-LEVEL`) | pass on `bank_slice` after the tree; `front_end` registers spread -37 to +29 ps about their mean against the report's own 30 ps (sign-off's port-register rule passes) |
-| four-state run after reset (`make xcheck-LEVEL`) | pass on the RTL and on every level's placed netlist; fails on a planted unknown |
-| scan shift through every chain (`make scan-shift-LEVEL`) | pass on the placed `bank_slice` and `front_end` and on a restitched `lab_top`; fails on a cut chain |
-| bump feed points (`make power-sources`) | every bump lands on an M9 strap of its rail, three of each rail over each PHY; fails on a grid with a strap removed |
+| keep-outs and strap rule, routed top (`make check-routed`) | pass on the routed trial top of P8 (51,098 checks); fails on the planted wire and cell of `scripts/make_bad_routed.tcl` |
+| clock report (`make clock-report-LEVEL`) | final databases of P8: `front_end` passes; `bank_slice` fails at SS (one SRAM clocked 52.3 ps before the register mean, against 50 ps) |
+| four-state run after reset (`make xcheck-LEVEL`) | pass on the RTL, on both partitions' final netlists (P8) and on every level's placed netlist; fails on a planted unknown |
+| scan shift through every chain (`make scan-shift-LEVEL`) | pass on both partitions' final netlists (P8) and on a restitched `lab_top`; fails on a cut chain |
+| bump feed points (`make power-sources`) | every bump lands on an M9 strap of its rail, three of each rail over each PHY (the routed trial top of P8 gives the committed file); fails on a grid with a strap removed |
+| flat timing (`make flat-timing`) | FLAT FAIL on the trial top of P8 with the P8 partitions: setup -77.2 ps, hold -191.2 ps, PHY paths met; fails on a partition without parasitics |
 | Murphi models (`make model`) | no error, liveness proved, 87 s |
 
 Known weaknesses: the TX PHY model takes a word in every cycle, so the
