@@ -166,11 +166,23 @@ foreach bterm [$block getBTerms] {
   if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] && [llength [$net getITerms]] == 1} continue
   set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ${name}_buffer]
-  set output [odb::dbNet_create $block ${name}_buffered]
-  $bterm disconnect
-  $bterm connect $output
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
+  if {[$net getName] eq [$bterm getName]} {
+    # a net named after its port is that port in the written netlist, so the chain moves to a net of its own and
+    # the port keeps its net. Moving the port instead left the buffer driving its own input at the top.
+    set chain_net [odb::dbNet_create $block ${name}_chain]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $chain_net
+    }
+    [$buffer findITerm A] connect $chain_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    set output [odb::dbNet_create $block ${name}_buffered]
+    $bterm disconnect
+    $bterm connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+  }
   lassign [$bterm getFirstPinLocation] found x y
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
