@@ -3,9 +3,10 @@ P8: every level to GDS and sign-off
 ====================================
 
 ``make signoff`` ran from a clean clone at ``90a9ad7`` with an empty build
-folder, at ``SIGNOFF_THREADS=7`` and ``SIGNOFF_RECORD=1``. Three faults of
+folder, at ``SIGNOFF_THREADS=7`` and ``SIGNOFF_RECORD=1``. Two faults of
 the flow stopped or spoiled it, and each was fixed in a commit of its own,
-after which the run went on in the same build folder:
+after which the run went on in the same build folder (a third, in the top's
+stream, showed on the trial top described below):
 
 .. list-table::
    :header-rows: 1
@@ -29,12 +30,12 @@ after which the run went on in the same build folder:
        its sign-off again
      - none
 
-The top's ECO stage was not run in this pass. On a trial copy of the top
-(the clock-tree database of ``f6d0e52`` with the partitions of P7, routed by
-this flow) the stage stopped in its setup repair with ``RSZ-0074`` (no tree
-could be built from the incremental global route of one net). The top's
-routed database went to fill as it was, by hand (``make -o``), so that its
-sign-off could run in the time of the pass.
+The ECO stage has not run at the top. On a trial copy of the top (the
+clock-tree database of ``f6d0e52`` with the partitions of P7, routed by this
+flow, and the ECO script as it was before ``4d35de2``) the stage stopped in
+its setup repair with ``RSZ-0074`` (no tree could be built from the
+incremental global route of one net), so that copy went to fill as it was
+routed.
 
 The partitions
 --------------
@@ -85,7 +86,10 @@ Against P7, ``bank_slice`` passes ``ir`` (0.333% to 0.270%, M5 straps at
 -2.4 to +2.2 ps hold, from the ECO stage). ``front_end`` still misses:
 
 - ``clocks``: one clock pin, ``u_cmd_decoder.window_base[3]$_DFF_P_/CLK``,
-  has a 65.1 ps slew at TT against 60 ps, in both modes.
+  has a 65.1 ps slew at TT against 60 ps, in both modes. The register sits
+  at (23.3, 2.2) by the south edge, and its leaf buffer at (4.0, 65.6)
+  among the eight ``cmd_data_q`` registers that it also clocks, 82 um
+  away.
 - ``ir``: 0.462% on VDD and 0.470% on VSS at the write buffer's two-port
   macro against 0.3%, down from 1.09% in P7.
 
@@ -161,15 +165,66 @@ the reset synchronizer.
 The top in this pass
 --------------------
 
-The top's own rebuild (``make final-lab_top`` from the run, at ``4d35de2``
-for its scripts) passed synthesis, floorplan, placement and the clock tree,
-routed globally with no overflow, and was still in the routing stage's
-second setup repair on global-route parasitics when the session had to
-land, more than two hours after the stage began; detailed routing had not
-started. Its database stays in the build folder and was not signed off.
+The top's own rebuild (``make final-lab_top`` from the run, with the
+scripts of ``4d35de2``) passed synthesis, floorplan, placement and the clock
+tree, and routed globally with no overflow. Its routing stage then spent
+2 h 26 min in the repairs on global-route parasitics (591 hold buffers;
+setup -97.7 ps, hold -41.4 ps after them) before detailed routing, which
+ended after 33 min with 0 violations and 442,526 um of wire. The ECO stage
+was stopped as it began, since it had failed on the trial copy below, and
+the routed database went to fill and GDS by hand (``make -o`` on the
+stamps). The flow's own figures on the filled top, with its extraction::
 
-So that sign-off and flat timing could run at the top in this pass, they ran
-on a trial top instead: the clock-tree database of ``f6d0e52`` (same RTL,
+   SS setup wns   -52.5 ps tns    -262.8 ps
+   SS hold  wns    16.7 ps tns       0.0 ps
+   FF setup wns    65.8 ps tns       0.0 ps
+   FF hold  wns   -52.5 ps tns   -4221.0 ps
+
+The sign-off command started on that top at once and had not ended when
+the pass was stopped; the checks that had finished, and flat timing on its
+sign-off netlist and SPEF with the partitions of this pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (top of this pass)
+     - result
+   * - passing
+     - lock, size, design, placement, parasitics, corners, coverage,
+       grid, bench, crossings
+   * - ``structure``, ``equiv``
+     - four combinational loops and four nets with two drivers, through the
+       port buffers of ``scan_out[4]``, ``[5]``, ``[7]`` and ``[8]``
+   * - ``slack``
+     - setup -64.1 ps at SS (``mem_req_ready`` to ``u_mem_slice``, 51 of
+       21,618 endpoints), output setup -31.7 ps (``mem_req_valid`` from the
+       core reset synchronizer), hold -43.6 ps at FF (``u_mem_slice`` scan
+       paths, 112 endpoints)
+   * - ``electrical``
+     - slew 4.08 ns against 320 ps at ``u_tx_reset_sync.stage1_q`` (65 pins
+       at SS), and 22 input ports that reach logic with no buffer
+   * - ``mutants``
+     - open, as listed in ``signoff/pending``
+   * - not finished
+     - the other checks, DRC among them
+
+The four chains that end on a partition's ``scan_out`` reach the top's
+port through the port buffer that scan stitching adds. Their net bore the
+port's name, so in the written netlist the buffer drove its own input and
+fought the partition's output. Scan stitching now keeps the port on that
+net and moves the chain to a new one (``e7858db``, checked on the top's
+placed database: ``scan_out_4__buffer (.A(scan_out_4__chain),
+.Y(scan_out[4]))``). Flat timing of this top met the loops too::
+
+   func SS  setup -inf (227 counted)    hold +16.3          PHY setup +124.6  PHY hold +50.8
+   func FF                              hold -43.6 (203)    PHY setup +425.0  PHY hold +11.9
+   unannotated 8, unconstrained 4 (the loops) in every session
+
+so its setup figure is not usable; hold is -43.6 ps at FF and the PHY paths
+meet setup and hold.
+
+While that top was still in its routing stage, the sign-off command and
+flat timing ran on a trial top: the clock-tree database of ``f6d0e52`` (same RTL,
 same synthesized netlist, same partition abstracts as this pass, byte for
 byte, but the grid and scan ports of that commit: no M5 straps over the
 reorder-buffer macros and no port buffers on ``scan_out``), routed by this
@@ -213,6 +268,9 @@ are now empty cells like the SRAM models (``67eef9e``).
        whose netlist lacks ``u_tx_phy`` and the three reorder-buffer macros
    * - ``mutants``
      - open, as listed in ``signoff/pending`` (the TX PHY is swept)
+   * - ``drc``
+     - not finished: stopped after 35 minutes, when the top of this pass
+       reached its own sign-off
 
 Flat timing (``make flat-timing``: the trial top's sign-off netlist and
 SPEF with each partition's sign-off netlist and SPEF of this pass) gave

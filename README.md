@@ -20,16 +20,17 @@ buffer macros and TX PHY east. The routed `bank_slice` of run P7 is in
 runs/bank_slice_route.png.
 
 **Status: not signed off.** `make signoff` ran from a clean checkout in
-run P8 (runs/p8_full_pass.rst), with three flow faults fixed on the way.
+run P8 (runs/p8_full_pass.rst), with flow faults fixed on the way.
 `bank_slice` gives SIGNOFF PASS. `front_end` is routed and clean but fails
 the clock check on one pin's slew, and its IR drop stands pending. The top
-of `main` was routed globally with no overflow but had not finished
-detailed routing when the pass ended. The sign-off command and flat timing
-ran on a trial top instead, routed from an earlier clock tree with the
-partitions of P8. Both fail, mainly on hold (-191 ps) and clock skew, whose
-cause is the shape of the top's clock tree around the partitions. The open
-items, each with its figure, stand in `signoff/pending`. RTL freeze is
-declared at commit `a081dc4` (see below).
+is routed with no violation and streamed to GDS without its ECO stage. Its
+sign-off had not ended when the pass stopped, and the checks that finished
+fail on setup (-64.1 ps), hold (-43.6 ps), slews and four scan-port loops
+(since fixed). The full sign-off and flat timing also ran on a trial top
+routed from an earlier clock tree. The cause of most top misses is the
+shape of the top's clock tree around the partitions. The open items, each
+with its figure, stand in `signoff/pending`. RTL freeze is declared at
+commit `a081dc4` (see below).
 
 ## Targets and results
 
@@ -40,9 +41,9 @@ P8 (see Status).
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 900 MHz, WNS >= 0 | bank_slice +12.8 ps, front_end +15.6 ps, top -51.6 ps (trial) | run P8 |
-| hold at FF | WNS >= 0 | bank_slice +2.7 ps, front_end +2.2 ps, top -191.2 ps (trial) | run P8 |
-| flat setup and hold, both modes, extracted | met | FLAT FAIL: setup -77.2 ps (func SS), hold -191.2 ps (FF); PHY paths met (setup +152.5 ps, hold +11.5 ps) (trial top) | run P8 |
+| core clock, setup at SS | 900 MHz, WNS >= 0 | bank_slice +12.8 ps, front_end +15.6 ps, top -64.1 ps (trial top -51.6 ps) | run P8 |
+| hold at FF | WNS >= 0 | bank_slice +2.7 ps, front_end +2.2 ps, top -43.6 ps (trial top -191.2 ps) | run P8 |
+| flat setup and hold, both modes, extracted | met | FLAT FAIL: hold -43.6 ps (FF), setup spoilt by four scan-port loops (since fixed); trial top setup -77.2 ps, hold -191.2 ps; PHY paths met in both | run P8 |
 | placed cells, all levels | about 107,000 | bank_slice 13,418 each, front_end 27,761 (clock, hold and fill aside: see doc/plan.rst) | run P8 |
 | synthesized cells | bank_slice about 18,000, front_end about 22,000, top about 13,000 | 11,127, 22,615 | run P8 |
 | utilization at floorplan | bank_slice 52%, front_end 54% | 51.9%, 53.8% | run P3 |
@@ -106,7 +107,8 @@ Verilator, Icarus Verilog, KLayout, Python 3, and rumur (Debian package, for
 |---|---|
 | `signoff`, `bank_slice` (run P8) | **SIGNOFF PASS**, 27 checks |
 | `signoff`, `front_end` (run P8) | FAIL: `clocks` (one clock pin's slew 65.1 ps against 60 ps at TT); `ir` (0.470% against 0.3%) pending; every other check passes |
-| `signoff`, `lab_top` (run P8, trial top) | FAIL: `slack`, `clocks`, `electrical`, `ir`, `lvs` and `rtl` fail, `mutants` is open, 18 checks pass (figures in runs/p8_full_pass.rst) |
+| `signoff`, `lab_top` (run P8) | not ended: of the checks that finished, `structure` and `equiv` (scan-port loops, since fixed), `electrical` and `slack` fail, `mutants` is open, 10 pass |
+| `signoff`, `lab_top` (run P8, trial top) | FAIL: `slack`, `clocks`, `electrical`, `ir`, `lvs` and `rtl` fail, `mutants` is open, 18 checks pass, DRC not finished (figures in runs/p8_full_pass.rst) |
 | `signoff` mutants, `lab_top` | cannot run: the mutant flow removes keep attributes and sweeps the input-only TX PHY black box with the whole return path, so the unmutated bench fails (tried again with sign-off 1.6d). This is listed as a fault of the tool in `signoff/pending`. The planted faults of `signoff/faults.toml` (check `faults`, 8 of 8 caught) and the partitions' own mutant runs, which pass, stand in. |
 | coverage | 100% of lines and branches at every level; in CI |
 | floorplan and scan settings (`make check-floorplan`) | pass at every level, and fail on the bad database of `scripts/make_bad_floorplan.tcl` |
