@@ -191,7 +191,8 @@ sign-off netlist and SPEF with the partitions of this pass:
      - result
    * - passing
      - lock, size, design, placement, parasitics, corners, coverage,
-       grid, bench, crossings
+       grid, bench, crossings, gatesim, routing, exceptions, constrained,
+       sdc, power, macros
    * - ``structure``, ``equiv``
      - four combinational loops and four nets with two drivers, through the
        port buffers of ``scan_out[4]``, ``[5]``, ``[7]`` and ``[8]``
@@ -203,10 +204,20 @@ sign-off netlist and SPEF with the partitions of this pass:
    * - ``electrical``
      - slew 4.08 ns against 320 ps at ``u_tx_reset_sync.stage1_q`` (65 pins
        at SS), and 22 input ports that reach logic with no buffer
+   * - ``clocks``
+     - port-register skew 189 ps against 55.6 ps (161 of 1,020 port
+       registers); clock slew 122.8 ps at TT against 60 ps (41 pins)
+   * - ``ir``
+     - 4.93% on VDD and 3.16% on VSS, both at ``u_bank3``, against 1.7%
+   * - ``lvs``
+     - ``bank_slice is not drawn as in its library``, as on the trial top
+   * - ``rtl``
+     - as on the trial top (4,145 registers, the RTL side without
+       ``u_tx_phy`` and the reorder-buffer macros), and the scan-port loops
    * - ``mutants``
      - open, as listed in ``signoff/pending``
    * - not finished
-     - the other checks, DRC among them
+     - ``drc``
 
 The four chains that end on a partition's ``scan_out`` reach the top's
 port through the port buffer that scan stitching adds. Their net bore the

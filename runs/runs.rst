@@ -221,15 +221,26 @@ clock tree on. Area is the standard-cell area.
      - 5,720
      - ``p8_full_pass.rst``
    * - P8
-     - ``lab_top`` (RX column 24 um)
-     - global route, repaired (detailed routing under way at the end)
+     - ``lab_top`` (RX column 24 um), after global-route repair
+     - global route
      - -97.7
      - -286.5
      - -41.4 (FF)
      - 0 after 39 extra passes
      - not reached
      -
-     - 70,656
+     - 70,656 with the macros
+     - ``p8_full_pass.rst``
+   * - P8
+     - ``lab_top`` (flow's extraction, ECO stage not run)
+     - GDS
+     - -52.5
+     - -262.8
+     - -52.5 (FF)
+     - 0
+     - 0 router violations
+     -
+     - 70,656 with the macros
      - ``p8_full_pass.rst``
    * - P8 trial
      - ``lab_top`` (clock tree of ``f6d0e52``, sign-off, extracted)
@@ -240,7 +251,7 @@ clock tree on. Area is the standard-cell area.
      - 0
      - 0 router violations
      -
-     - 70,695 at routing
+     - 70,695 with the macros
      - ``p8_full_pass.rst``
    * - S32, S64
      - ``front_end`` synthesis at 32 and 64 entries, ``ext_queue`` of 16

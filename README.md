@@ -25,9 +25,9 @@ run P8 (runs/p8_full_pass.rst), with flow faults fixed on the way.
 the clock check on one pin's slew, and its IR drop stands pending. The top
 is routed with no violation and streamed to GDS without its ECO stage. Its
 sign-off had not ended when the pass stopped, and the checks that finished
-fail on setup (-64.1 ps), hold (-43.6 ps), slews and four scan-port loops
-(since fixed). The full sign-off and flat timing also ran on a trial top
-routed from an earlier clock tree. The cause of most top misses is the
+fail on setup (-64.1 ps), hold (-43.6 ps), clock skew, slews, IR drop
+(4.93%) and four scan-port loops (since fixed). Sign-off (all but DRC) and
+flat timing also ran on a trial top routed from an earlier clock tree. The cause of most top misses is the
 shape of the top's clock tree around the partitions. The open items, each
 with its figure, stand in `signoff/pending`. RTL freeze is declared at
 commit `a081dc4` (see below).
@@ -50,7 +50,7 @@ P8 (see Status).
 | SLVT share | at most 25% of cells | 8.6% at placement | run P3 |
 | sustained rate | 100% of PHY word cycles | 100.0% | `+test=workload` |
 | read latency, rx_fifo to tx_fifo | at most 16 core cycles | 16 (15 by the pipeline table; the bench counts the later edge when a tx edge maps to two) | `+test=workload` |
-| static IR drop per rail | 0.3% per partition, 1.7% at the top | bank_slice 0.270%, front_end 0.470% at a two-port macro, top 5.08% at a reorder-buffer macro (trial, without the macro straps) | run P8 |
+| static IR drop per rail | 0.3% per partition, 1.7% at the top | bank_slice 0.270%, front_end 0.470% at a two-port macro, top 4.93% at `u_bank3` | run P8 |
 | keep-outs and strap rule, routed top | hold | hold: 51,098 checks, 0 failed (trial) | run P8 |
 | die outline at the required utilizations | bank_slice 52%, front_end 54%, channels at most 12 um | 437.18 x 217.08 um; bank_slice 118.80 x 90.72 um (51.9%), front_end 53.57 x 201.42 um (53.8%), channels 4.32 um | run P7 floorplan |
 
@@ -107,7 +107,7 @@ Verilator, Icarus Verilog, KLayout, Python 3, and rumur (Debian package, for
 |---|---|
 | `signoff`, `bank_slice` (run P8) | **SIGNOFF PASS**, 27 checks |
 | `signoff`, `front_end` (run P8) | FAIL: `clocks` (one clock pin's slew 65.1 ps against 60 ps at TT); `ir` (0.470% against 0.3%) pending; every other check passes |
-| `signoff`, `lab_top` (run P8) | not ended: of the checks that finished, `structure` and `equiv` (scan-port loops, since fixed), `electrical` and `slack` fail, `mutants` is open, 10 pass |
+| `signoff`, `lab_top` (run P8) | not ended (DRC was running): `structure` and `equiv` (scan-port loops, since fixed), `slack`, `clocks`, `electrical`, `ir` (4.93%), `lvs` and `rtl` fail, `mutants` is open, 17 checks pass |
 | `signoff`, `lab_top` (run P8, trial top) | FAIL: `slack`, `clocks`, `electrical`, `ir`, `lvs` and `rtl` fail, `mutants` is open, 18 checks pass, DRC not finished (figures in runs/p8_full_pass.rst) |
 | `signoff` mutants, `lab_top` | cannot run: the mutant flow removes keep attributes and sweeps the input-only TX PHY black box with the whole return path, so the unmutated bench fails (tried again with sign-off 1.6d). This is listed as a fault of the tool in `signoff/pending`. The planted faults of `signoff/faults.toml` (check `faults`, 8 of 8 caught) and the partitions' own mutant runs, which pass, stand in. |
 | coverage | 100% of lines and branches at every level; in CI |
