@@ -143,8 +143,8 @@ routes of the trial copy described above:
 
 - The leaf buffers of the registers in the RX column hang from a branch
   buffer at (117, 116), east of ``front_end``. Their net runs 417 um
-  against a half-perimeter of 149 um, and one of them clocks its
-  registers 283 ps late at FF, which gave hold misses of up to -201 ps
+  against a half-perimeter of 149 um, and the stage of one leaf buffer
+  on it takes 283 ps at FF, which gave hold misses of up to -201 ps
   between neighbouring registers of ``cmd_data``.
 - The leaf buffers under the south banks (among them the core reset
   synchronizer's) hang from a branch in the spine band. Their net goes west
@@ -152,9 +152,9 @@ routes of the trial copy described above:
   the channel and back east, 247 um against 139 um, so the synchronizer is
   clocked about 100 ps after its neighbours on the tree.
 - The clock pin of ``u_front_end`` gets its buffer beside the tree's root
-  buffer in the spine, 230 um from the pin. The pin is clocked at 275.5 ps
-  against a target of 120.7 ps after the tree, with a slew of 487 ps on
-  placement estimates.
+  buffer in the spine, 230 um from the pin. In this pass's top the pin is
+  clocked at 275.5 ps against a target of 120.7 ps after the tree, with a
+  slew of 487 ps on placement estimates.
 
 A subtree of its own for the registers west of ``front_end``, fed from a
 buffer at the column's south end, was tried on the same trial copy (not
