@@ -232,7 +232,11 @@ placed database: ``scan_out_4__buffer (.A(scan_out_4__chain),
    unannotated 8, unconstrained 4 (the loops) in every session
 
 so its setup figure is not usable; hold is -43.6 ps at FF and the PHY paths
-meet setup and hold.
+meet setup and hold. The scan shift simulation of this top's final netlist
+found the same fault (``chain 4 ... FAIL: scan_out[4] has 2 drivers``, and
+chains 5, 7 and 8 alike; the other five chains pass), and the four-state
+run after reset passed. On the trial top, whose scan outputs have no port
+buffers, all nine chains pass (``SCAN SHIFT PASS: 9 chains, 9867 shifts``).
 
 While that top was still in its routing stage, the sign-off command and
 flat timing ran on a trial top: the clock-tree database of ``f6d0e52`` (same RTL,

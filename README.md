@@ -114,8 +114,8 @@ Verilator, Icarus Verilog, KLayout, Python 3, and rumur (Debian package, for
 | floorplan and scan settings (`make check-floorplan`) | pass at every level, and fail on the bad database of `scripts/make_bad_floorplan.tcl` |
 | keep-outs and strap rule, routed top (`make check-routed`) | pass on the routed trial top of P8 (51,098 checks); fails on the planted wire and cell of `scripts/make_bad_routed.tcl` |
 | clock report (`make clock-report-LEVEL`) | final databases of P8: `front_end` passes; `bank_slice` fails at SS (one SRAM clocked 52.3 ps before the register mean, against 50 ps) |
-| four-state run after reset (`make xcheck-LEVEL`) | pass on the RTL, on both partitions' final netlists (P8) and on every level's placed netlist; fails on a planted unknown |
-| scan shift through every chain (`make scan-shift-LEVEL`) | pass on both partitions' final netlists (P8) and on a restitched `lab_top`; fails on a cut chain |
+| four-state run after reset (`make xcheck-LEVEL`) | pass on the RTL, on every level's final netlist (P8) and on every level's placed netlist; fails on a planted unknown |
+| scan shift through every chain (`make scan-shift-LEVEL`) | pass on both partitions' final netlists (P8) and on the trial top; four of nine chains fail on the top of P8 (two drivers on their `scan_out`, since fixed); fails on a cut chain |
 | bump feed points (`make power-sources`) | every bump lands on an M9 strap of its rail, three of each rail over each PHY (the routed trial top of P8 gives the committed file); fails on a grid with a strap removed |
 | flat timing (`make flat-timing`) | FLAT FAIL on the trial top of P8 with the P8 partitions: setup -77.2 ps, hold -191.2 ps, PHY paths met; fails on a partition without parasitics |
 | Murphi models (`make model`) | no error, liveness proved, 87 s |
