@@ -238,6 +238,14 @@ chains 5, 7 and 8 alike; the other five chains pass), and the four-state
 run after reset passed. On the trial top, whose scan outputs have no port
 buffers, all nine chains pass (``SCAN SHIFT PASS: 9 chains, 9867 shifts``).
 
+The other own checks on this top: the PHY keep-outs and the strap rule hold
+on the routed database (``check_floorplan lab_top: 51130 checks, 0
+failed``), the floorplan check passes at every level, and the bump feed
+points drawn from the routed grid match ``signoff/lab_top.power.toml``. The
+clock report fails: ``rx_clk`` registers spread -40.1 to +21.2 ps about
+their mean at SS (limit 30 ps), and the partitions' registers lie +65.7 to
++89.6 ps after the top's ``core_clk`` register mean at SS (limit 50 ps).
+
 While that top was still in its routing stage, the sign-off command and
 flat timing ran on a trial top: the clock-tree database of ``f6d0e52`` (same RTL,
 same synthesized netlist, same partition abstracts as this pass, byte for

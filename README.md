@@ -51,7 +51,7 @@ P8 (see Status).
 | sustained rate | 100% of PHY word cycles | 100.0% | `+test=workload` |
 | read latency, rx_fifo to tx_fifo | at most 16 core cycles | 16 (15 by the pipeline table; the bench counts the later edge when a tx edge maps to two) | `+test=workload` |
 | static IR drop per rail | 0.3% per partition, 1.7% at the top | bank_slice 0.270%, front_end 0.470% at a two-port macro, top 4.93% at `u_bank3` | run P8 |
-| keep-outs and strap rule, routed top | hold | hold: 51,098 checks, 0 failed (trial) | run P8 |
+| keep-outs and strap rule, routed top | hold | hold: 51,130 checks, 0 failed | run P8 |
 | die outline at the required utilizations | bank_slice 52%, front_end 54%, channels at most 12 um | 437.18 x 217.08 um; bank_slice 118.80 x 90.72 um (51.9%), front_end 53.57 x 201.42 um (53.8%), channels 4.32 um | run P7 floorplan |
 
 ## RTL freeze
@@ -112,11 +112,11 @@ Verilator, Icarus Verilog, KLayout, Python 3, and rumur (Debian package, for
 | `signoff` mutants, `lab_top` | cannot run: the mutant flow removes keep attributes and sweeps the input-only TX PHY black box with the whole return path, so the unmutated bench fails (tried again with sign-off 1.6d). This is listed as a fault of the tool in `signoff/pending`. The planted faults of `signoff/faults.toml` (check `faults`, 8 of 8 caught) and the partitions' own mutant runs, which pass, stand in. |
 | coverage | 100% of lines and branches at every level; in CI |
 | floorplan and scan settings (`make check-floorplan`) | pass at every level, and fail on the bad database of `scripts/make_bad_floorplan.tcl` |
-| keep-outs and strap rule, routed top (`make check-routed`) | pass on the routed trial top of P8 (51,098 checks); fails on the planted wire and cell of `scripts/make_bad_routed.tcl` |
-| clock report (`make clock-report-LEVEL`) | final databases of P8: `front_end` passes; `bank_slice` fails at SS (one SRAM clocked 52.3 ps before the register mean, against 50 ps) |
+| keep-outs and strap rule, routed top (`make check-routed`) | pass on the routed top of P8 (51,130 checks) and on the trial top; fails on the planted wire and cell of `scripts/make_bad_routed.tcl` |
+| clock report (`make clock-report-LEVEL`) | final databases of P8: `front_end` passes; `bank_slice` fails at SS (one SRAM clocked 52.3 ps before the register mean, against 50 ps); `lab_top` fails (rx_clk spread, partitions +53 to +90 ps from the core_clk register mean, against 50 ps) |
 | four-state run after reset (`make xcheck-LEVEL`) | pass on the RTL, on every level's final netlist (P8) and on every level's placed netlist; fails on a planted unknown |
 | scan shift through every chain (`make scan-shift-LEVEL`) | pass on both partitions' final netlists (P8) and on the trial top; four of nine chains fail on the top of P8 (two drivers on their `scan_out`, since fixed); fails on a cut chain |
-| bump feed points (`make power-sources`) | every bump lands on an M9 strap of its rail, three of each rail over each PHY (the routed trial top of P8 gives the committed file); fails on a grid with a strap removed |
+| bump feed points (`make power-sources`) | every bump lands on an M9 strap of its rail, three of each rail over each PHY (the routed top of P8 gives the committed file); fails on a grid with a strap removed |
 | flat timing (`make flat-timing`) | FLAT FAIL on the trial top of P8 with the P8 partitions: setup -77.2 ps, hold -191.2 ps, PHY paths met; fails on a partition without parasitics |
 | Murphi models (`make model`) | no error, liveness proved, 87 s |
 
