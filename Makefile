@@ -79,16 +79,19 @@ route-$(1): $(BUILD_DIR)/$(1)/hash/5_2_route.odb.content
 final-$(1): $(BUILD_DIR)/$(1)/6_final.gds
 
 # the kit's cell layouts merged into the routed DEF, with the layer map of the platform's .lyt; the SRAM models
-# and the PHY black boxes have no layout and stay empty cells
-$(BUILD_DIR)/$(1)/6_final.gds: $(BUILD_DIR)/$(1)/hash/6_final.odb.content $(call block_gds,$(1))
-	GDS_ALLOW_EMPTY='fake.*|serdes_.*' $(KLAYOUT) -zz -rd design_name=$(1) \
+# and the PHY black boxes have no layout and stay empty cells. The top is streamed with its partitions empty and
+# each partition's own GDS is copied in afterwards, since files read into one layout share every cell of one name
+# and the router's via cells of one name differ between the partitions.
+$(BUILD_DIR)/$(1)/6_final.gds: $(BUILD_DIR)/$(1)/hash/6_final.odb.content $(call block_gds,$(1)) $(if $(call block_gds,$(1)),flow/merge_gds.py)
+	GDS_ALLOW_EMPTY='fake.*|serdes_.*$(if $(call block_gds,$(1)),|$(subst $() ,|,$(PARTITIONS)))' $(KLAYOUT) -zz -rd design_name=$(1) \
 	  -rd in_def=$(BUILD_DIR)/$(1)/6_final.def \
-	  -rd in_files="$(cell_gds) $(call block_gds,$(1))" \
+	  -rd in_files="$(cell_gds)" \
 	  -rd seal_file= \
-	  -rd out_file=$$@ \
+	  -rd out_file=$(if $(call block_gds,$(1)),$(BUILD_DIR)/$(1)/6_final_cells.gds,$$@) \
 	  -rd tech_file=$(BUILD_DIR)/$(1)/klayout.lyt \
 	  -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/$(1)/logs/gds.log
+	$(if $(call block_gds,$(1)),$(PYTHON_EXE) flow/merge_gds.py $(BUILD_DIR)/$(1)/6_final_cells.gds $$@ $(call block_gds,$(1)) >> $(BUILD_DIR)/$(1)/logs/gds.log)
 
 $(BUILD_DIR)/$(1)/reports/layout.png: $(BUILD_DIR)/$(1)/hash/3_3_place.odb.content flow/image.py
 	$(PYTHON_EXE) flow/image.py $(1) $(BUILD_DIR)/$(1)
