@@ -37,6 +37,43 @@ foreach inst [$block getInsts] {
   }
 }
 
+# registers west of a partition, where the top's tree would reach them only round the partition, get a subtree of
+# their own from a buffer at the partition's south-west corner, fed from the clock port
+set west_subtrees {}
+if {$level eq "lab_top"} {
+  set bounds [[$block findInst u_front_end] getBBox]
+  set west_edge [$bounds xMin]
+  foreach root $root_nets {
+    set port [lindex [$root getBTerms] 0]
+    lassign [$port getFirstPinLocation] found port_x port_y
+    if {$port_x < $west_edge} continue
+    set sinks {}
+    foreach iterm [$root getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {$x < $west_edge} {
+        lappend sinks $iterm
+      }
+    }
+    if {![llength $sinks]} continue
+    set clock [$port getName]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_west_$clock]
+    set net [odb::dbNet_create $block clknet_west_$clock]
+    $net setSigType CLOCK
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    set width [[$buffer getMaster] getWidth]
+    $buffer setLocation [expr {$west_edge - 2 * $width}] [$bounds yMin]
+    $buffer setPlacementStatus PLACED
+    lappend west_subtrees $clock $buffer
+    puts "$clock: [llength $sinks] sinks west of u_front_end on [$net getName]"
+  }
+}
+
 repair_clock_inverters
 # without non-default rules on the clock nets: with them, the first pass of detailed routing of bank_slice had not
 # ended after 30 minutes at eight threads, and without them it took 14 minutes at four
@@ -124,8 +161,11 @@ proc hang_clock_pin {iterm root target label} {
     set below [lindex $path [expr {$level - 1}]]
     disconnect_pin [[$feed getNet] getName] [$buffer getName]/A
     connect_pin [$net getName] [$buffer getName]/A
-    if {$below ne ""} {
+    # on the port's own net the tree buffer below is the far root, so the buffer stays at the pin
+    if {$below ne "" && [llength [$net getBTerms]] == 0} {
       $buffer setLocation {*}[[[$below getFirstOutput] getInst] getLocation]
+    } else {
+      $buffer setLocation $x $y
     }
     estimate_parasitics -placement
     set arrival [pin_arrival $pin]
@@ -203,6 +243,57 @@ foreach clock [all_clocks] {
     estimate_parasitics -placement
   }
 }
+# a west subtree is fed from the port and so runs early; delay buffers before it bring its registers to the mean of
+# the others
+proc under_buffer {net buffer} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {$inst eq $buffer} {
+      return 1
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+proc west_offset {clock buffer} {
+  set west {}
+  set other {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
+    if {[under_buffer [[sta::sta_to_db_pin $pin] getNet] $buffer]} {
+      lappend west [dict get $corners SS]
+    } else {
+      lappend other [dict get $corners SS]
+    }
+  }
+  if {![llength $west] || ![llength $other]} {
+    return 0.0
+  }
+  return [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$west] / [llength $west] - [tcl::mathop::+ {*}$other] / [llength $other]}]]
+}
+
+foreach {clock buffer} $west_subtrees {
+  set feed [$buffer findITerm A]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set delays 0
+  while {[set offset [west_offset $clock $buffer]] < -10.0 && $delays < 30} {
+    incr delays
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [[$feed getInst] getName]/A] \
+      -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]] \
+      -buffer_name clkbuf_west_${clock}_delay -net_name clknet_west_${clock}_delay
+    set feed [[[[$feed getNet] getFirstOutput] getInst] findITerm A]
+    estimate_parasitics -placement
+  }
+  puts [format "%s: west subtree %.1f ps from the other registers at SS, %d delay buffers" $clock $offset $delays]
+}
+
 foreach {iterm root} [concat $macro_clocks $partition_clocks] {
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]

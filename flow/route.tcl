@@ -8,7 +8,9 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # global route
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+# the top's mem_req ports leave through the 7 um strip north of front_end, where a quarter of the tracks held back
+# left about 40 tiles one track short after 50 rounds
+set_global_routing_layer_adjustment M2-$top_layer [expr {$level eq "lab_top" ? 0.20 : 0.25}]
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
 
