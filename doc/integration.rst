@@ -112,7 +112,8 @@ in M8 horizontal and M9 vertical straps that must be fed at the bump
 positions below, given from the lower-left corner of the block in um. Each
 rail's columns start on the RX PHY's own M9 straps and divide the 405 um from
 the RX PHY to the TX PHY into eleven equal steps of 36.818 um, so that the
-same columns fall on the TX PHY's straps. Rows are 40 um apart. No point of
+same columns fall on the TX PHY's straps. Rows are 40 um apart and centred on
+the die, so that one lies on the PHYs' centre line. No point of
 the block is more than about 40 um from a source of either rail.
 
 .. list-table::
@@ -124,18 +125,18 @@ the block is more than about 40 um from a source of either rail.
      - count
    * - ``VDD``
      - 4.880 + 36.818 i, i = 0 to 11 (4.880 to 409.880)
-     - 26 + 40 j, j = 0 to 4 (26 to 186)
+     - 28.5 + 40 j, j = 0 to 4 (28.5 to 188.5)
      - 60
    * - ``VSS``
      - 27.380 + 36.818 i, i = 0 to 11 (27.380 to 432.380)
-     - 26 + 40 j, j = 0 to 4 (26 to 186)
+     - 28.5 + 40 j, j = 0 to 4 (28.5 to 188.5)
      - 60
 
 Three positions of each rail lie on the straps over each PHY: ``VDD`` at
 x = 4.880 and ``VSS`` at x = 27.380 over the RX PHY, ``VDD`` at x = 409.880
-and ``VSS`` at x = 432.380 over the TX PHY, all at y = 66, 106 and 146. Each
-of them carries about 19 mA of a PHY's 57 mA per rail. If the outline
-changes, the same rule is kept and the positions move with it. The sign-off
+and ``VSS`` at x = 432.380 over the TX PHY, all at y = 68.5, 108.5 and
+148.5. Each of them carries about 19 mA of a PHY's 57 mA per rail. If the
+outline changes, the same rule is kept and the positions move with it. The sign-off
 IR check places each position on the M9 strap of its rail beneath it
 (``make power-sources``, which fails on a position that has no such strap
 within reach of a 16 um pad).

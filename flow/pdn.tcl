@@ -65,13 +65,29 @@ if {$level eq "lab_top"} {
   }
 
   # top straps
-  # M7 runs over everything and lands on the partitions' M6 pins. M8 and M9 lie exactly on the PHYs' supply bars,
-  # so that the only straps over a PHY are those that feed it. M7 stops at the PHYs' obstructions.
+  # M7 runs over everything and lands on the partitions' M6 pins. The first M8 and M9 pairs lie exactly on the PHYs'
+  # supply bars, so that the only straps over a PHY are those that feed it. M7 stops at the PHYs' obstructions.
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch $strap_pitch_m7 -offset 2.0
   lassign [bars M8] width pitch gap offset
   add_pdn_stripe -grid core -layer M8 -width $width -spacing $gap -pitch $pitch -offset $offset -starts_with POWER -extend_to_boundary
+
+  # a second M8 pair between the bars, at the layer's maximum width, each strap 2.2 um above the other rail's bar
+  # The IR check feeds a bump into its M9 strap only as far as the next via above it, so a VDD bump on a VSS bar's row
+  # needs this VDD strap close above. pdngen dropped the pair when it came closer to a bar.
+  set extra_width 2.0
+  set clearance 2.2
+  set extra_offset [expr {$offset + $width + $gap + $width / 2 + $clearance + $extra_width / 2}]
+  add_pdn_stripe -grid core -layer M8 -width $extra_width -spacing [expr {$width + $gap - $extra_width}] \
+    -pitch $pitch -offset $extra_offset -starts_with POWER
+
   lassign [bars M9] width pitch gap offset
   add_pdn_stripe -grid core -layer M9 -width $width -spacing $gap -pitch $pitch -offset $offset -starts_with POWER -extend_to_boundary
+
+  # a second M9 pair midway between the bars, as wide as the spacing allows
+  # VSS first, which puts a VDD strap under the column of bumps next to the reorder buffer's SRAMs
+  set extra_width 1.4
+  add_pdn_stripe -grid core -layer M9 -width $extra_width -spacing [expr {$width + $gap - $extra_width}] \
+    -pitch $pitch -offset [expr {$offset + ($width + $gap) / 2}] -starts_with GROUND
 
   # cut pitches keep the V6 and V8 arrays at the deck's spacing
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
@@ -82,11 +98,27 @@ if {$level eq "lab_top"} {
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 }
 
+# the straps that do not lie on a PHY bar stop short of the PHYs, which pdngen alone does only where a bar is near
+set keep_off {}
+if {$level eq "lab_top"} {
+  foreach phy [get_cells -filter "ref_name =~ serdes_*"] {
+    set box [[[ord::get_db_block] findInst [get_name $phy]] getBBox]
+    foreach layer {M8 M9} {
+      lappend keep_off [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
 pdngen
 
+foreach obstruction $keep_off {
+  odb::dbObstruction_destroy $obstruction
+}
+
 # straps across the PHYs
-# pdngen stops the top straps short of a macro that has pins on their layer. Every M8 and M9 strap already lies on
-# a PHY supply bar, so each bar is covered by a strap of its own net, long enough to overlap the cut ends.
+# pdngen stops the top straps short of the PHYs, so each bar is covered by a strap of its own net, long enough to
+# overlap the cut ends of the strap that lies on it.
 if {$level eq "lab_top"} {
   set block [ord::get_db_block]
   set die [$block getDieArea]

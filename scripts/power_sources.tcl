@@ -29,7 +29,7 @@ foreach net {VDD VSS} {
 # bump rule of the integration notes
 # each rail's columns start on the RX PHY's own straps (VDD the westmost, VSS the eastmost) and divide the distance
 # between the two PHYs into equal steps of at most 40 um, so that the same columns fall on the TX PHY's straps.
-# rows are 40 um apart from 26 um.
+# rows are 40 um apart from 28.5 um, which centres them on the die and puts one on the PHYs' centre line.
 set phys {}
 foreach inst [$block getInsts] {
   if {[string match serdes_*_phy [[$inst getMaster] getName]]} {
@@ -40,7 +40,7 @@ set rx_box [[dict get $phys serdes_rx_phy] getBBox]
 set distance [microns [expr {[[[dict get $phys serdes_tx_phy] getBBox] xMin] - [$rx_box xMin]}]]
 set bump_pitch_x [expr {$distance / ceil($distance / 40.0)}]
 set bump_pitch_y 40.0
-set bump_y 26.0
+set bump_y 28.5
 foreach net {VDD VSS} pick {min max} {
   set centres {}
   foreach box [dict get $m9 $net] {

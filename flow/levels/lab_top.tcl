@@ -35,9 +35,11 @@ set pin_groups {
 }
 
 # power
-set strap_pitch_m5 5.4
+# M5 at half the partitions' pitch keeps the top's rails within 1.35 um of a via stack, and M7 at 2.7 um brings a
+# strap of each rail within 1.35 um of any point of a partition's M6 pins
+set strap_pitch_m5 2.7
 set strap_pitch_m6 5.4
-set strap_pitch_m7 10.8
+set strap_pitch_m7 2.7
 
 # placement
 set place_density 0.60
