@@ -83,6 +83,44 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -apply_ndr none \
   -repair_clock_nets
 
+# sink clustering left a front_end register 82 um from its leaf buffer, whose clock slew then missed the limit at TT.
+# A register more than 40 um from its leaf buffer moves to the nearest leaf of the same branch, if that is at
+# least twice as close.
+set far [ord::microns_to_dbu 40.0]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match *DFF* $master] && ![string match SDF* $master]} continue
+  set clock_pin [$inst findITerm CLK]
+  set leaf [$clock_pin getNet]
+  if {$leaf eq "NULL" || [set driver [$leaf getFirstOutput]] eq "NULL"} continue
+  set driver [$driver getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] driver_x driver_y
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  if {$distance <= $far} continue
+  set best ""
+  set best_distance $distance
+  foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+    set sibling [$iterm getInst]
+    if {[$iterm isOutputSignal] || $sibling eq $driver || ![string match BUF* [[$sibling getMaster] getName]]} continue
+    set output [[$sibling getFirstOutput] getNet]
+    if {$output eq "NULL"} continue
+    lassign [$sibling getLocation] sibling_x sibling_y
+    set sibling_distance [expr {abs($x - $sibling_x) + abs($y - $sibling_y)}]
+    if {$sibling_distance < $best_distance} {
+      set best $output
+      set best_distance $sibling_distance
+    }
+  }
+  if {$best ne "" && 2 * $best_distance <= $distance} {
+    $clock_pin disconnect
+    $clock_pin connect $best
+    puts [format "%s moved from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$leaf getName] \
+      [ord::dbu_to_microns $distance] [$best getName] [ord::dbu_to_microns $best_distance]]
+  }
+}
+
 # the SS arrival of a clock at a pin, in ps
 proc pin_arrival {name} {
   sta::worst_slack_cmd max
