@@ -23,6 +23,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# design rules
+# the partitions' views carry no slew limit on their pins, so the kit's 320 ps is set for the whole design
+set_max_transition 320 [current_design]
+
 # test mode
 # the flow leaves scan_en and test_mode free so that shift paths get hold repair; sign-off fixes them in each mode.
 if {$mode eq "func"} {

@@ -39,6 +39,38 @@ if {$level eq "lab_top"} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
   }
+
+  # partition resets
+  # the synchronized core reset reaches every register of the top, and the electrical repair strung the partitions'
+  # reset pins along its buffer tree (front_end's 700 ps behind the synchronizer), so they get a net of their own
+  # timing-driven placement has buffered the net already, so the pins are traced back to the logic that drives them
+  set pins {}
+  set roots {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {front_end bank_slice}} continue
+    set pin [$inst findITerm rst_n]
+    set net [$pin getNet]
+    while {[string match BUF* [[[set driver [[$net getFirstOutput] getInst]] getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+    }
+    lappend pins $pin
+    lappend roots $net
+  }
+  set net [lindex $roots 0]
+  if {[llength [lsort -unique $roots]] != 1} {
+    error "partition reset pins driven from [llength [lsort -unique $roots]] nets"
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R] partition_rst_n_buffer]
+  set output [odb::dbNet_create $block partition_rst_n]
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
   global_connect
 }
 
