@@ -40,6 +40,36 @@ if {$level eq "lab_top"} {
     $buffer setPlacementStatus PLACED
   }
 
+  # output port buffers
+  # a port net named after its port is that port in the written netlist, so the logic moves to a net of its own
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ${name}_output_buffer]
+    set inside [odb::dbNet_create $block ${name}_output]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inside
+    }
+    [$buffer findITerm A] connect $inside
+    [$buffer findITerm Y] connect $net
+    lassign [$bterm getFirstPinLocation] found x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+
+  # tie cells
+  # synthesis maps every constant of the top to one tie cell of each kind, whose net reached 205 pins across the
+  # die with a 3.9 ns slew, so each load gets a tie cell of its own
+  foreach port {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+    repair_tie_fanout -separation 1.0 $port
+  }
+
   # partition resets
   # the synchronized core reset reaches every register of the top, and the electrical repair strung the partitions'
   # reset pins along its buffer tree (front_end's 700 ps behind the synchronizer), so they get a net of their own
