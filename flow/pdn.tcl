@@ -19,12 +19,17 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# SRAM supply pins on M4, under M5 straps three times as dense as the core's
+# SRAM supply pins on M4, under M5 straps of their own at 1.8 um
 # at the core's 5.4 um pitch alone a bank SRAM's supply dropped 0.33% against the partition's 0.3%
+# A level can widen these straps to 0.216 um, the width of the kit's bar via to M4, which gives each pin
+# crossing two bars of 8 cuts in place of 2 single cuts.
+if {![info exists sram_strap_width]} {
+  set sram_strap_width 0.12
+}
 set srams [lsort -unique [lmap cell [get_cells -quiet -filter "ref_name =~ fake*"] {get_property $cell ref_name}]]
 if {[llength $srams]} {
   define_pdn_grid -name srams -voltage_domains CORE -macro -cells $srams -halo {0 0 0 0}
-  add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
+  add_pdn_stripe -grid srams -layer M5 -width $sram_strap_width -spacing 0.072 -pitch 1.8 -offset 0.3
   add_pdn_connect -grid srams -layers {M4 M5}
   add_pdn_connect -grid srams -layers {M5 M6}
 }

@@ -29,8 +29,11 @@ set pin_groups {
 }
 
 # power
-set strap_pitch_m5 5.4
-set strap_pitch_m6 5.4
+# At 5.4 um the write buffer's macros dropped 0.46% and the rows of the clock tree's root buffers 0.45%,
+# against the partition's 0.3%. M6 carries almost no signals here.
+set strap_pitch_m5 2.7
+set strap_pitch_m6 2.7
+set sram_strap_width 0.216
 
 # placement
 set place_density 0.54
