@@ -9,7 +9,7 @@ power-sources:
 	  { grep "^FAIL" $(BUILD_DIR)/power/power_sources.log; exit 1; }
 	@tail -n 1 $(BUILD_DIR)/power/power_sources.log
 
-# the grid without the VDD strap under the bump column at x = 189, whose five bumps must be named
+# the grid without the VDD straps under the bump column at x = 189, whose five bumps must be named
 power_bad = $(BUILD_DIR)/power/bad
 power-sources-bad:
 	@mkdir -p $(power_bad)
