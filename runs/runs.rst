@@ -253,6 +253,28 @@ clock tree on. Area is the standard-cell area.
      -
      - 70,695 with the macros
      - ``p8_full_pass.rst``
+   * - P9
+     - ``lab_top`` (port buffers, west clock subtree), after global-route repair
+     - global route
+     - -122.1
+     - -876.9
+     - -13.7 (FF)
+     - 0 at a 20% layer adjustment
+     - not reached
+     -
+     - 70,609 with the macros
+     - ``p9_top_pass.rst``
+   * - P9
+     - ``lab_top`` (sign-off, extracted, ECO stage not run)
+     - GDS
+     - -31.2
+     - not kept
+     - -33.8 (FF)
+     - 0
+     - 0 router violations, DRC passes
+     -
+     - 70,609 with the macros
+     - ``p9_top_pass.rst``
    * - S32, S64
      - ``front_end`` synthesis at 32 and 64 entries, ``ext_queue`` of 16
      - synthesis

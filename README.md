@@ -17,41 +17,40 @@ level `lab_top` with two hardened partitions, `front_end` (once) and
 `lab_top` after detailed placement (run P3 in runs/runs.rst): RX PHY west,
 `front_end` column, bank rows north and south of the spine band, reorder
 buffer macros and TX PHY east. The routed `bank_slice` of run P7 is in
-runs/bank_slice_route.png.
+runs/bank_slice_route.png, and the routing layers of the top of run P9 in
+runs/lab_top_route.png.
 
 **Status: not signed off.** `make signoff` ran from a clean checkout in
-run P8 (runs/p8_full_pass.rst), with flow faults fixed on the way.
-`bank_slice` gives SIGNOFF PASS. `front_end` is routed and clean but fails
-the clock check on one pin's slew, and its IR drop stands pending. The top
-is routed with no violation and streamed to GDS without its ECO stage. Its
-sign-off had not ended when the pass stopped, and the checks that finished
-fail on setup (-64.1 ps), hold (-43.6 ps), clock skew, slews, IR drop
-(4.93%) and four scan-port loops (since fixed). Sign-off (all but DRC) and
-flat timing also ran on a trial top routed from an earlier clock tree. The cause of most top misses is the
-shape of the top's clock tree around the partitions. The open items, each
-with its figure, stand in `signoff/pending`. RTL freeze is declared at
-commit `a081dc4` (see below).
+run P8 (runs/p8_full_pass.rst). `bank_slice` gives SIGNOFF PASS. `front_end`
+is routed and clean but fails the clock check on one pin's slew, and its IR
+drop stands pending. The top was rebuilt in run P9 (runs/p9_top_pass.rst)
+and went through the whole sign-off, DRC included: 23 checks pass, among
+them `drc`, `lvs`, `structure` and `equiv`, and it misses on setup
+(-31.2 ps at an output), hold (-33.8 ps), clock skew, one slew, IR drop
+(4.93%) and the `rtl` comparison. Fixes for most of these misses came after
+P9 and have not yet been through the whole flow (see the record). The open
+items, each with its figure, stand in `signoff/pending`. RTL freeze is
+declared at commit `a081dc4` (see below).
 
 ## Targets and results
 
-Figures are those of the sign-off command on the final layouts of run P8,
-at SS (0.63 V, 100 C) with 5% OCV for setup and at FF for hold, unless the
-row says otherwise. Top figures marked *trial* come from the trial top of
-P8 (see Status).
+Figures are those of the sign-off command on the final layouts of run P8
+(partitions) and run P9 (top), at SS (0.63 V, 100 C) with 5% OCV for setup
+and at FF for hold, unless the row says otherwise.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 900 MHz, WNS >= 0 | bank_slice +12.8 ps, front_end +15.6 ps, top -64.1 ps (trial top -51.6 ps) | run P8 |
-| hold at FF | WNS >= 0 | bank_slice +2.7 ps, front_end +2.2 ps, top -43.6 ps (trial top -191.2 ps) | run P8 |
-| flat setup and hold, both modes, extracted | met | FLAT FAIL: hold -43.6 ps (FF), setup spoilt by four scan-port loops (since fixed); trial top setup -77.2 ps, hold -191.2 ps; PHY paths met in both | run P8 |
+| core clock, setup at SS | 900 MHz, WNS >= 0 | bank_slice +12.8 ps, front_end +15.6 ps, top -1.3 ps (registers) and -31.2 ps (an output) | runs P8, P9 |
+| hold at FF | WNS >= 0 | bank_slice +2.7 ps, front_end +2.2 ps, top -33.8 ps | runs P8, P9 |
+| flat setup and hold, both modes, extracted | met | FLAT FAIL: setup -33.5 ps (func, SS, 3 endpoints), hold -44.4 ps (FF, 368 endpoints); PHY paths met (hold +10.5 ps at least) | run P9 |
 | placed cells, all levels | about 107,000 | bank_slice 13,418 each, front_end 27,761 (clock, hold and fill aside: see doc/plan.rst) | run P8 |
 | synthesized cells | bank_slice about 18,000, front_end about 22,000, top about 13,000 | 11,127, 22,615 | run P8 |
 | utilization at floorplan | bank_slice 52%, front_end 54% | 51.9%, 53.8% | run P3 |
 | SLVT share | at most 25% of cells | 8.6% at placement | run P3 |
 | sustained rate | 100% of PHY word cycles | 100.0% | `+test=workload` |
 | read latency, rx_fifo to tx_fifo | at most 16 core cycles | 16 (15 by the pipeline table; the bench counts the later edge when a tx edge maps to two) | `+test=workload` |
-| static IR drop per rail | 0.3% per partition, 1.7% at the top | bank_slice 0.270%, front_end 0.470% at a two-port macro, top 4.93% at `u_bank3` | run P8 |
-| keep-outs and strap rule, routed top | hold | hold: 51,130 checks, 0 failed | run P8 |
+| static IR drop per rail | 0.3% per partition, 1.7% at the top | bank_slice 0.270%, front_end 0.470% at a two-port macro, top 4.93% at `u_bank3` | runs P8, P9 |
+| keep-outs and strap rule, routed top | hold | hold | run P9 |
 | die outline at the required utilizations | bank_slice 52%, front_end 54%, channels at most 12 um | 437.18 x 217.08 um; bank_slice 118.80 x 90.72 um (51.9%), front_end 53.57 x 201.42 um (53.8%), channels 4.32 um | run P7 floorplan |
 
 ## RTL freeze
@@ -107,17 +106,16 @@ Verilator, Icarus Verilog, KLayout, Python 3, and rumur (Debian package, for
 |---|---|
 | `signoff`, `bank_slice` (run P8) | **SIGNOFF PASS**, 27 checks |
 | `signoff`, `front_end` (run P8) | FAIL: `clocks` (one clock pin's slew 65.1 ps against 60 ps at TT); `ir` (0.470% against 0.3%) pending; every other check passes |
-| `signoff`, `lab_top` (run P8) | not ended (DRC was running): `structure` and `equiv` (scan-port loops, since fixed), `slack`, `clocks`, `electrical`, `ir` (4.93%), `lvs` and `rtl` fail, `mutants` is open, 17 checks pass |
-| `signoff`, `lab_top` (run P8, trial top) | FAIL: `slack`, `clocks`, `electrical`, `ir`, `lvs` and `rtl` fail, `mutants` is open, 18 checks pass, DRC not finished (figures in runs/p8_full_pass.rst) |
-| `signoff` mutants, `lab_top` | cannot run: the mutant flow removes keep attributes and sweeps the input-only TX PHY black box with the whole return path, so the unmutated bench fails (tried again with sign-off 1.6d). This is listed as a fault of the tool in `signoff/pending`. The planted faults of `signoff/faults.toml` (check `faults`, 8 of 8 caught) and the partitions' own mutant runs, which pass, stand in. |
+| `signoff`, `lab_top` (run P9) | FAIL: 23 checks pass, `drc` and `lvs` among them; `slack`, `clocks`, `electrical`, `ir` and `rtl` fail, `levels` fails on `front_end`'s verdict, `mutants` is open (figures in runs/p9_top_pass.rst) |
+| `signoff` mutants, `lab_top` | cannot run: the mutant flow removes keep attributes and sweeps the input-only TX PHY black box with the whole return path, so the unmutated bench fails (tried again with sign-off 1.6d in run P9). This is listed as a fault of the tool in `signoff/pending`. The planted faults of `signoff/faults.toml` (check `faults`, 8 of 8 caught) and the partitions' own mutant runs, which pass, stand in. |
 | coverage | 100% of lines and branches at every level; in CI |
 | floorplan and scan settings (`make check-floorplan`) | pass at every level, and fail on the bad database of `scripts/make_bad_floorplan.tcl` |
-| keep-outs and strap rule, routed top (`make check-routed`) | pass on the routed top of P8 (51,130 checks) and on the trial top; fails on the planted wire and cell of `scripts/make_bad_routed.tcl` |
-| clock report (`make clock-report-LEVEL`) | final databases of P8: `front_end` passes; `bank_slice` fails at SS (one SRAM clocked 52.3 ps before the register mean, against 50 ps); `lab_top` fails (rx_clk spread, partitions +53 to +90 ps from the core_clk register mean, against 50 ps) |
-| four-state run after reset (`make xcheck-LEVEL`) | pass on the RTL, on every level's final netlist (P8) and on every level's placed netlist; fails on a planted unknown |
-| scan shift through every chain (`make scan-shift-LEVEL`) | pass on both partitions' final netlists (P8) and on the trial top; four of nine chains fail on the top of P8 (two drivers on their `scan_out`, since fixed); fails on a cut chain |
-| bump feed points (`make power-sources`) | every bump lands on an M9 strap of its rail, three of each rail over each PHY (the routed top of P8 gives the committed file); fails on a grid with a strap removed |
-| flat timing (`make flat-timing`) | FLAT FAIL on the trial top of P8 with the P8 partitions: setup -77.2 ps, hold -191.2 ps, PHY paths met; fails on a partition without parasitics |
+| keep-outs and strap rule, routed top (`make check-routed`) | pass on the routed tops of P8 (51,130 checks) and P9; fails on the planted wire and cell of `scripts/make_bad_routed.tcl` |
+| clock report (`make clock-report-LEVEL`) | final databases of P8: `front_end` passes; `bank_slice` fails at SS (one SRAM clocked 52.3 ps before the register mean, against 50 ps); top of P9 fails (core_clk and rx_clk spreads, partitions +72.5 to +96.5 ps from the core_clk register mean, against 50 ps) |
+| four-state run after reset (`make xcheck-LEVEL`) | pass on the RTL, on the final netlists of P8 and of the top of P9, and on every level's placed netlist; fails on a planted unknown |
+| scan shift through every chain (`make scan-shift-LEVEL`) | pass on both partitions' final netlists (P8) and on all nine chains of the top of P9; fails on a cut chain |
+| bump feed points (`make power-sources`) | every bump lands on an M9 strap of its rail, three of each rail over each PHY; the committed file comes from the grid of run P10, rows from 28.5 um (the top of P9, on the older grid, gave the file of its own commit); fails on a grid with a strap removed |
+| flat timing (`make flat-timing`) | FLAT FAIL on the top of P9 with the P8 partitions: setup -33.5 ps, hold -44.4 ps, PHY paths met, nothing unannotated; fails on a partition without parasitics |
 | Murphi models (`make model`) | no error, liveness proved, 87 s |
 
 Known weaknesses: the TX PHY model takes a word in every cycle, so the
