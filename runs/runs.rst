@@ -275,6 +275,17 @@ clock tree on. Area is the standard-cell area.
      -
      - 70,609 with the macros
      - ``p9_top_pass.rst``
+   * - P10
+     - ``lab_top`` (reset net, new grid, ECO stage), routed, before the ECO
+     - detailed route
+     - -19.2
+     - not kept
+     - -14.8 (FF)
+     - 0
+     - 0 router violations
+     -
+     - not kept
+     - ``p10_top_route.rst``
    * - S32, S64
      - ``front_end`` synthesis at 32 and 64 entries, ``ext_queue`` of 16
      - synthesis

@@ -40,6 +40,9 @@ set pin_groups {
 set strap_pitch_m5 2.7
 set strap_pitch_m6 5.4
 set strap_pitch_m7 2.7
+# 0.216 um M5 straps over the SRAMs, as in front_end: the reorder buffer's macro u_rob.u_data_low_ram had the top's
+# worst drop on VDD in run P10 (1.757% against 1.7%) with 0.12 um straps
+set sram_strap_width 0.216
 
 # placement
 set place_density 0.60
