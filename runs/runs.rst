@@ -286,6 +286,28 @@ clock tree on. Area is the standard-cell area.
      -
      - not kept
      - ``p10_top_route.rst``
+   * - P12
+     - ``bank_slice`` and ``front_end``, rebuilt from committed files
+     - GDS
+     - +12.8 and +3.3 (sign-off)
+     - 0
+     - +2.7 and +3.2 (FF, sign-off)
+     - 0
+     - DRC passes
+     -
+     - 2,915.7 and 5,719.2
+     - ``p12_full_chain.rst``
+   * - P12
+     - ``lab_top`` (tie cells, port buffers, reset net, new grid)
+     - ECO stage, stopped at GRT-0116
+     - +11.5
+     - 0
+     - +3.1 (FF)
+     - congestion in the ECO's incremental global route
+     - not reached
+     -
+     - 70,658.7 with the macros
+     - ``p12_full_chain.rst``
    * - S32, S64
      - ``front_end`` synthesis at 32 and 64 entries, ``ext_queue`` of 16
      - synthesis

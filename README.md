@@ -21,9 +21,9 @@ runs/bank_slice_route.png, and the routing layers of the top of run P9 in
 runs/lab_top_route.png.
 
 **Status: not signed off.** `make signoff` ran from a clean checkout in
-run P8 (runs/p8_full_pass.rst). `bank_slice` gives SIGNOFF PASS. `front_end`
-is routed and clean but fails the clock check on one pin's slew, and its IR
-drop stands pending. The top was rebuilt in run P9 (runs/p9_top_pass.rst)
+run P8 (runs/p8_full_pass.rst). Rebuilt from committed files in run P12
+(runs/p12_full_chain.rst), `bank_slice` and `front_end` both give SIGNOFF
+PASS. The top of P12 stopped in its ECO stage on routing congestion. The top was rebuilt in run P9 (runs/p9_top_pass.rst)
 and went through the whole sign-off, DRC included: 23 checks pass, among
 them `drc`, `lvs`, `structure` and `equiv`, and it misses on setup
 (-31.2 ps at an output), hold (-33.8 ps), clock skew, one slew, IR drop
@@ -40,8 +40,8 @@ and at FF for hold, unless the row says otherwise.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 900 MHz, WNS >= 0 | bank_slice +12.8 ps, front_end +15.6 ps, top -1.3 ps (registers) and -31.2 ps (an output) | runs P8, P9 |
-| hold at FF | WNS >= 0 | bank_slice +2.7 ps, front_end +2.2 ps, top -33.8 ps | runs P8, P9 |
+| core clock, setup at SS | 900 MHz, WNS >= 0 | bank_slice +12.8 ps, front_end +3.3 ps (P12), top -1.3 ps (registers) and -31.2 ps (an output) | runs P8, P9 |
+| hold at FF | WNS >= 0 | bank_slice +2.7 ps, front_end +3.2 ps (P12), top -33.8 ps | runs P8, P9 |
 | flat setup and hold, both modes, extracted | met | FLAT FAIL: setup -33.5 ps (func, SS, 3 endpoints), hold -44.4 ps (FF, 368 endpoints); PHY paths met (hold +10.5 ps at least) | run P9 |
 | placed cells, all levels | about 107,000 | bank_slice 13,418 each, front_end 27,761 (clock, hold and fill aside: see doc/plan.rst) | run P8 |
 | synthesized cells | bank_slice about 18,000, front_end about 22,000, top about 13,000 | 11,127, 22,615 | run P8 |
@@ -49,7 +49,7 @@ and at FF for hold, unless the row says otherwise.
 | SLVT share | at most 25% of cells | 8.6% at placement | run P3 |
 | sustained rate | 100% of PHY word cycles | 100.0% | `+test=workload` |
 | read latency, rx_fifo to tx_fifo | at most 16 core cycles | 16 (15 by the pipeline table; the bench counts the later edge when a tx edge maps to two) | `+test=workload` |
-| static IR drop per rail | 0.3% per partition, 1.7% at the top | bank_slice 0.270%, front_end 0.470% at a two-port macro, top 4.93% at `u_bank3` | runs P8, P9 |
+| static IR drop per rail | 0.3% per partition, 1.7% at the top | bank_slice 0.270%, front_end 0.192% (P12), top 4.93% at `u_bank3` | runs P8, P9 |
 | keep-outs and strap rule, routed top | hold | hold | run P9 |
 | die outline at the required utilizations | bank_slice 52%, front_end 54%, channels at most 12 um | 437.18 x 217.08 um; bank_slice 118.80 x 90.72 um (51.9%), front_end 53.57 x 201.42 um (53.8%), channels 4.32 um | run P7 floorplan |
 
