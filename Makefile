@@ -69,7 +69,8 @@ $(call stage_rules,$(1),scan_stitch,flow/scan_stitch.tcl,3_2_scan_stitch.odb,3_1
 $(call stage_rules,$(1),place,flow/place.tcl,3_3_place.odb,3_2_scan_stitch.odb,,$(run_openroad))
 $(call stage_rules,$(1),cts,flow/cts.tcl,4_1_cts.odb,3_3_place.odb,$(if $(filter lab_top,$(1)),flow/clock_trunk.tcl),$(run_openroad))
 $(call stage_rules,$(1),route,flow/route.tcl,5_2_route.odb,4_1_cts.odb,,$(run_openroad))
-$(call stage_rules,$(1),eco,$(if $(filter lab_top,$(1)),flow/eco_top.tcl,flow/eco.tcl),5_3_eco.odb,5_2_route.odb,,$(run_openroad))
+$(if $(filter lab_top,$(1)),$(call stage_rules,$(1),extract,flow/extract.tcl,5_2_route.spef,5_2_route.odb,,$(run_openroad)))
+$(call stage_rules,$(1),eco,$(if $(filter lab_top,$(1)),flow/eco_top.tcl,flow/eco.tcl),5_3_eco.odb,5_2_route.odb,$(if $(filter lab_top,$(1)),$(BUILD_DIR)/$(1)/5_2_route.spef),$(run_openroad))
 $(call stage_rules,$(1),final,flow/finish.tcl,6_final.odb,5_3_eco.odb,,$(run_openroad))
 
 .PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)

@@ -100,6 +100,25 @@ on a register leaf directly. ``make clock-report-LEVEL`` measures insertion
 and skew at each corner, and holds registers within 30 ps of their mean and
 SRAM, PHY and partition registers within 50 ps of it.
 
+The top's ECO stage adjusts the routed tree in two ways before timing
+repair, on the extracted wires at SS:
+
+* Port registers of ``core_clk`` that arrive more than 40 ps before their
+  mean are delayed. The stage climbs from each such register's leaf to the
+  highest tree net that feeds no port register within 40 ps of the mean,
+  and puts ``BUFx12`` delay buffers in series at its loads until the group
+  comes within 8 ps of 20 ps before the mean. The limit on port-register
+  skew is 5% of the period (55.6 ps) about the mean, at every corner.
+* A leaf with a register clock pin whose slew exceeds 55 ps has its sinks
+  grouped within 15 um of each other, and each group gets a ``BUFx12`` at
+  its centre. The group buffers form a chain from the nearest group to the
+  farthest, with repeaters on any hop longer than 30 um.
+
+Only the new and resized cells move in the legalization after repair. The
+wires of unchanged nets stay as routed, and the stage routes again only the
+nets whose pins changed and those of the cells beside every new, resized or
+moved cell.
+
 Core pipeline
 =============
 

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 load_design
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set block [ord::get_db_block]
 
 # on a routed design the resizer builds each buffer tree from the net's global route, and the router holds none
 # until it loads the guides, so the setup repair stopped at RSZ-0074
@@ -15,14 +16,322 @@ grt::have_routes
 # parasitics of the routed wires at both corners, over the router's estimate. A net that the repair changes is
 # estimated again from its global route. With the extracted parasitics alone, the resizer gave changed nets no
 # wire at all (EST-0027), and in run P14 its hold buffers took 193 ps from mem_req_ready's setup path once routed.
+# The extraction runs in a session of its own (flow/extract.tcl), because extract_parasitics rewrites every
+# routed wire and drops the router's end extensions.
 estimate_parasitics -global_routing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_eco.spef
 foreach corner_name $corners {
-  read_spef -corner $corner_name $build/5_3_eco.spef
+  read_spef -corner $corner_name $build/5_2_route.spef
 }
 report_stage eco_before
+
+# the legalizer's grid is built with every cell locked, since buffer insertion places through it and crashed
+# without it (SIGFPE in dpl::Opendp::pointOffMacro)
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# placement before the changes
+proc instance_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+foreach inst [$block getInsts] {
+  set placed_before([$inst getName]) [instance_state $inst]
+}
+
+# clock pins of the core_clk port registers, by their database pins
+proc clock_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+proc port_registers {} {
+  # scan ports are held in functional mode and have no port registers there
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {![string match scan_* $name] && $name ne "test_mode"} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set endpoints {}
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    lappend endpoints [get_property $path endpoint]
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    lappend endpoints [get_property $path startpoint]
+  }
+  set clock_pins [dict create]
+  foreach endpoint $endpoints {
+    if {[string first / [get_full_name $endpoint]] < 0} continue
+    foreach pin [get_pins -of_objects [get_cells -of_objects $endpoint]] {
+      if {[get_property $pin lib_pin_name] ne "CLK"} continue
+      set clocks {}
+      foreach clock [get_property $pin clocks] {
+        lappend clocks [get_name $clock]
+      }
+      if {"core_clk" in $clocks} {
+        dict set clock_pins [sta::sta_to_db_pin $pin] $pin
+      }
+    }
+  }
+  return $clock_pins
+}
+proc arrival_spread {pins} {
+  set arrivals [dict create]
+  set sum 0.0
+  dict for {iterm pin} $pins {
+    dict set arrivals $iterm [clock_arrival $pin]
+    set sum [expr {$sum + [dict get $arrivals $iterm]}]
+  }
+  set mean [expr {$sum / [dict size $pins]}]
+  set early 0.0
+  set late 0.0
+  dict for {iterm arrival} $arrivals {
+    set early [expr {min($early, $arrival - $mean)}]
+    set late [expr {max($late, $arrival - $mean)}]
+  }
+  return [list $mean $early $late $arrivals]
+}
+proc load_pins {net_name {iterms all}} {
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $net_name]] {
+    if {[get_property $pin direction] ne "input"} continue
+    if {$iterms eq "all" || [lsearch -exact $iterms [sta::sta_to_db_pin $pin]] >= 0} {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+
+# port-register skew
+# the tree builder gave the taps below the trunk subtrees of unequal depth, and the port registers on the
+# shallow ones (the north strip's west end, the reset synchronizer, one RX leaf) came 51 to 75 ps before the
+# mean at SS, against a limit of 55.6 ps. Each such group gets delay buffers at the head of its subtree, on the
+# highest net that feeds only early registers, until its mean comes near the target.
+set port_pins [port_registers]
+lassign [arrival_spread $port_pins] port_mean early late port_arrival
+puts [format "port registers %d, mean %.1f ps, %.1f to %.1f ps about it at SS" \
+  [dict size $port_pins] $port_mean $early $late]
+set early_limit 40.0
+set target_offset 20.0
+proc clock_driver_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output [$inst findITerm Y]
+    if {[string match BUF* $master] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend sinks {*}[clock_sinks [$output getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+set heads {}
+dict for {iterm arrival} $port_arrival {
+  if {$arrival - $port_mean > -$early_limit} continue
+  set net [$iterm getNet]
+  while {1} {
+    set above [clock_driver_net $net]
+    if {$above eq "NULL"} break
+    set late_sink 0
+    foreach sink [clock_sinks $above] {
+      if {[dict exists $port_arrival $sink] && [dict get $port_arrival $sink] - $port_mean > -$early_limit} {
+        set late_sink 1
+        break
+      }
+    }
+    if {$late_sink} break
+    set net $above
+  }
+  if {[lsearch -exact $heads [$net getName]] < 0} {
+    lappend heads [$net getName]
+  }
+}
+set group 0
+foreach head $heads {
+  set net [$block findNet $head]
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+    incr count
+  }
+  set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+  set members {}
+  foreach sink [clock_sinks $net] {
+    if {[dict exists $port_pins $sink]} {
+      lappend members [dict get $port_pins $sink]
+    }
+  }
+  set target [expr {$port_mean - $target_offset}]
+  set buffers 0
+  set loads [load_pins $head]
+  while {1} {
+    set sum 0.0
+    foreach pin $members {
+      set sum [expr {$sum + [clock_arrival $pin]}]
+    }
+    set mean [expr {$sum / [llength $members]}]
+    if {$mean >= $target - 8.0 || $buffers == 4} break
+    incr buffers
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads -location $location \
+      -buffer_name clkbuf_eco_skew_$group -net_name clknet_eco_skew_$group
+  }
+  puts [format "%s: %d port registers at %.1f ps at SS after %d delay buffers, target %.1f ps" \
+    $head [llength $members] $mean $buffers $target]
+  incr group
+}
+lassign [arrival_spread $port_pins] port_mean early late port_arrival
+puts [format "port registers after the delay buffers: mean %.1f ps, %.1f to %.1f ps about it at SS" \
+  $port_mean $early $late]
+
+# clock slew on long leaves
+# a leaf whose sinks lie far from its driver (one rx_clk leaf runs 100 um along the south strip) exceeds the
+# 60 ps clock slew limit on its wire alone. Its sinks are grouped by place and fed through a chain of buffers,
+# one at each group and repeaters on long hops, nearest group first.
+set slew_limit 55.0
+set group_radius 15.0
+set hop_limit 30.0
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc point_between {a b fraction} {
+  return [list [expr {[lindex $a 0] + $fraction * ([lindex $b 0] - [lindex $a 0])}] \
+    [expr {[lindex $a 1] + $fraction * ([lindex $b 1] - [lindex $a 1])}]]
+}
+proc slow_clock_pins {limit} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set slow_nets {}
+foreach pin [slow_clock_pins $slew_limit] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {[lsearch -exact $slow_nets [$net getName]] < 0} {
+    lappend slow_nets [$net getName]
+  }
+}
+set chain 0
+foreach net_name $slow_nets {
+  set net [$block findNet $net_name]
+  set source [pin_location [$net getFirstOutput]]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks [list [distance $source [pin_location $iterm]] $iterm [pin_location $iterm]]
+    }
+  }
+  set groups {}
+  foreach sink [lsort -real -index 0 $sinks] {
+    lassign $sink reach iterm location
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      if {[distance [lindex $groups $index 0] $location] <= $group_radius} {
+        lset groups $index 1 [concat [lindex $groups $index 1] [list $iterm]]
+        lset groups $index 2 [concat [lindex $groups $index 2] [list $location]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $location [list $iterm] [list $location]]
+    }
+  }
+
+  # each group's buffer takes its own sinks and those of every farther group
+  set remaining {}
+  foreach group $groups {
+    lappend remaining {*}[lindex $group 1]
+  }
+  set previous $source
+  set feed $net_name
+  set links {}
+  set stop 0
+  foreach group $groups {
+    lassign $group seed iterms locations
+    set x 0.0
+    set y 0.0
+    foreach location $locations {
+      set x [expr {$x + [lindex $location 0]}]
+      set y [expr {$y + [lindex $location 1]}]
+    }
+    set centre [list [expr {$x / [llength $locations]}] [expr {$y / [llength $locations]}]]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [load_pins $feed $remaining] -location $centre \
+      -buffer_name clkbuf_eco_slew_${chain}_$stop -net_name clknet_eco_slew_${chain}_$stop
+    set buffer [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
+    lappend links [list [$buffer getName] $previous $centre]
+    set previous $centre
+    set feed [[[lindex $iterms 0] getNet] getName]
+    set remaining [lrange $remaining [llength $iterms] end]
+    incr stop
+  }
+
+  # repeaters on hops longer than the limit, from the far end back
+  foreach link $links {
+    lassign $link buffer from to
+    set hops [expr {int(ceil([distance $from $to] / $hop_limit))}]
+    set load [[$block findInst $buffer] findITerm A]
+    for {set hop [expr {$hops - 1}]} {$hop > 0} {incr hop -1} {
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [load_pins [[$load getNet] getName] [list $load]] \
+        -location [point_between $from $to [expr {double($hop) / $hops}]] \
+        -buffer_name clkbuf_eco_slew_${chain}_$stop -net_name clknet_eco_slew_${chain}_$stop
+      set load [[[[$load getNet] getFirstOutput] getInst] findITerm A]
+      incr stop
+    }
+  }
+  puts [format "%s: %d sinks in %d groups, %d buffers" $net_name [llength $sinks] [llength $groups] $stop]
+  incr chain
+}
+# the extracted parasitics again over the router's estimate, now with the new clock nets routed. The nets that
+# the buffers split keep their extracted wire with the pins that left them unconnected (STA-1651).
+suppress_message STA 1651
+estimate_parasitics -global_routing
+foreach corner_name $corners {
+  read_spef -corner $corner_name $build/5_2_route.spef
+}
+foreach pin [slow_clock_pins $slew_limit] {
+  puts [format "clock slew %.1f ps at SS on %s after the chains" [get_property $pin slew_max] [get_full_name $pin]]
+}
+lassign [arrival_spread $port_pins] port_mean early late port_arrival
+puts [format "port registers after the chains: mean %.1f ps, %.1f to %.1f ps about it at SS" \
+  $port_mean $early $late]
+report_stage eco_clock
 
 # slew on the routed wires. The placement estimate kept every slew within 320 ps, and the extracted top of run
 # P13 had 129 pins over at SS (up to 476 ps) on the loads of high-fanout placement buffers and on 110 to 190 um
@@ -36,23 +345,47 @@ repair_timing -hold -hold_margin 3
 # hold buffers on the north input nets took up to 70 ps of setup from their other loads, and a second setup pass
 # wins most of it back, as in routing
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
+report_stage eco_repaired
 
-detailed_placement
-check_placement -verbose
-
-# every signal net is routed again, globally and then in detail. The global router skips a net that still has
-# wires, so the wires and guides are removed before the fresh route, which must end without overflow. In run P12
-# the incremental route after repair stopped on overflow (GRT-0116).
-global_route -end_incremental -allow_congestion
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# only new and resized cells move in legalization, so that the guides of the other nets still reach their pins
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists placed_before($name)] && [lindex $placed_before($name) 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-grt::clear_route_guides
-set_global_routing_layer_adjustment M2-$top_layer 0.20
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion_eco.rpt -verbose
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# the changed nets are routed globally around the guides of the others
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
 global_connect
+
+# every wire is routed again in detail along the guides. With the wires of unchanged nets kept, the detailed
+# router stopped in its second round with DRT-1231 (a pin without access point) on a kept net beside the ECO's
+# cells. The guides hold each unchanged net, clock nets too, where it was, whereas the fresh global route of run
+# P15 moved them all.
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists placed_before($name)] || $placed_before($name) ne [instance_state $inst]} {
+    incr changed
+  }
+}
+set wires 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr wires
+  }
+}
+puts [format "%d cells new, resized or moved, %d wires removed" $changed $wires]
 
 # the router's result depends on its thread count, so the count is fixed here as in routing
 set_thread_count 8
