@@ -352,6 +352,17 @@ clock tree on. Area is the standard-cell area.
      -
      - 70,827.2 with the macros
      - ``p15_top_eco.rst``, ``release_1.0.rst``
+   * - P16
+     - ``lab_top``, ECO on the kept guides with clock balancing of the port registers
+     - final GDS, sign-off
+     - -21.0 (extracted; sign-off -24.0)
+     - -108.9
+     - +0.7 at FF (sign-off -1.2)
+     - 0
+     - 0 router violations
+     -
+     - 70,820.3 with the macros
+     - ``p16_top_eco.rst``
    * - S32, S64
      - ``front_end`` synthesis at 32 and 64 entries, ``ext_queue`` of 16
      - synthesis
@@ -395,6 +406,6 @@ Pictures in this folder:
        die, SRAM outlines with names; ``make RUN_NAME=P13
        build/LEVEL/reports/route.png``)
    * - ``lab_top_route.png``
-     - P15, final GDS
-     - ``flow/route_image.py`` (``make RUN_NAME=P15
+     - P16, final GDS
+     - ``flow/route_image.py`` (``make RUN_NAME=P16
        build/lab_top/reports/route.png``)

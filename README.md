@@ -12,9 +12,9 @@ clock, with 875 MHz PHY word clocks and a 100 MHz management clock, as a top
 level `lab_top` with two hardened partitions, `front_end` (once) and
 `bank_slice` (four times), 21 SRAM macros and two black-box PHY macros.
 
-![lab_top routed, run P15](runs/lab_top_route.png)
+![lab_top routed, run P16](runs/lab_top_route.png)
 
-`lab_top` routed in run P15 (commit `2b6b4a9`), drawn from its final GDS:
+`lab_top` routed in run P16 (commit `3162221`), drawn from its final GDS:
 RX PHY west, `front_end` column, bank rows north and south of the spine
 band, reorder-buffer macros and TX PHY east. The routed partitions of P13
 are in runs/bank_slice_route.png and runs/front_end_route.png.
@@ -27,27 +27,33 @@ clock slew, one slew pin and the IR drop at `u_bank2` miss, as do flat
 timing and the comparison of flat timing with the partitions' views. Every
 miss stands in `signoff/pending` with its figure and cause.
 
+Since the release, run P16 (runs/p16_top_eco.rst) rebuilt the top's ECO on
+the routed top of P13. It balances the port registers' clock, keeps the
+routed guides and brings the top to setup -24.0 ps and hold -1.2 ps at
+sign-off, with flat timing at -22.5 ps and -4.3 ps. The top is still not
+signed off (slack, rx_clk port-register skew, two slew pins, IR drop).
+
 ## Targets and results
 
-Figures come from the sign-off command on the final layouts of release 1.0:
-the partitions of run P13 (commits `1490c64` and `034cde8`) and the top of run
-P15 (commit `2b6b4a9`), in the release run of commit `c66bd1a`. Setup is at
+Figures come from the sign-off command on the final layouts of the
+partitions of run P13 (commits `1490c64` and `034cde8`, release run of
+commit `c66bd1a`) and of the top of run P16 (commit `3162221`). Setup is at
 SS (0.63 V, 100 C) with 5% OCV, hold at FF, unless the row says otherwise.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 900 MHz, WNS >= 0 | bank_slice +12.8 ps, front_end +3.3 ps; top -40.5 ps (`mem_req_ready` to `mem_req_wdata[119]`, 169 endpoints) | P13, P15 |
-| hold at FF | WNS >= 0 | bank_slice +2.7 ps, front_end +3.2 ps; top -21.4 ps (partition outputs into top registers, 236 endpoints), -3.5 ps at TT | P13, P15 |
-| flat setup and hold, both modes, extracted | met | FLAT FAIL: func setup -22.7 ps at SS (132 endpoints), hold -40.5 ps at FF (518 endpoints); PHY paths met; the partitions' views are optimistic by up to 68.3 ps (setup) and 22.5 ps (hold) at partition pins (`make flat-compare`) | P15 |
-| top clock, port registers about their mean | 55.6 ps (sign-off) | 76.0 ps at SS, 72.4 ps at FF (486 and 254 of 1,020 port registers over) | P15 |
-| top clock, registers about their mean | 30 ps (clock report) | FAIL: core_clk registers -40.6 to +122.3 ps at SS, partitions up to +99.1 ps from the core_clk mean against 50 ps (routed); the tree database of P13 passed on placement parasitics (-14.6 to +22.2 ps) | P15 |
+| core clock, setup at SS | 900 MHz, WNS >= 0 | bank_slice +12.8 ps, front_end +3.3 ps; top -24.0 ps (`mem_req_ready` to a `u_mem_slice` register, 17 endpoints) | P13, P16 |
+| hold at FF | WNS >= 0 | bank_slice +2.7 ps, front_end +3.2 ps; top -1.2 ps (`mem_rsp_rdata` inputs, 3 endpoints) | P13, P16 |
+| flat setup and hold, both modes, extracted | met | FLAT FAIL: func setup -22.5 ps at SS (14 endpoints), hold -4.3 ps at FF (11 endpoints); PHY paths met | P16 |
+| top clock, port registers about their mean | 55.6 ps (sign-off) | core_clk passes at SS, TT and FF; rx_clk 72.8 ps at SS against 57.1 ps (one of its two port registers) | P16 |
+| top clock, registers about their mean | 30 ps (clock report) | FAIL: core_clk registers -46.4 to +156.8 ps at SS, partitions up to +137.2 ps from the core_clk mean against 50 ps (routed); the tree database of P13 passed on placement parasitics (-14.6 to +22.2 ps) | P16 |
 | placed cells, all levels | about 107,000 | bank_slice 13,418 each, front_end 27,761 (clock, hold and fill aside: see doc/plan.rst) | P8 |
 | synthesized cells | bank_slice about 18,000, front_end about 22,000, top about 13,000 | 11,127, 22,615 | P13 |
 | utilization at floorplan | bank_slice 52%, front_end 54% | 51.9%, 53.8% | P3 |
 | SLVT share | at most 25% of cells | 8.6% at placement | P3 |
 | sustained rate | 100% of PHY word cycles | 100.0% | `+test=workload` |
 | read latency, rx_fifo to tx_fifo | at most 16 core cycles | 16 (15 by the pipeline table; the bench counts the later edge when a tx edge maps to two) | `+test=workload` |
-| static IR drop per rail | 0.3% per partition, 1.7% at the top | bank_slice 0.271%, front_end 0.192%; top 1.726% on VDD at `u_bank2` | P13, P15 |
+| static IR drop per rail | 0.3% per partition, 1.7% at the top | bank_slice 0.271%, front_end 0.192%; top 1.726% on VDD at `u_bank2` | P13, P16 |
 | die area | goals 10,780, 10,795 and 98,240 um2 | 10,777.5, 10,790 and 94,904 um2 | P13, P15 |
 | mutants caught, top bench | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | CI |
 
