@@ -34,14 +34,13 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
 # drivers and loads
-# partition views are written without a driver on the clock port, since write_timing_model would add its delay
-# to every arc of the view.
-if {$mode eq "views"} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-} else {
+# partition views are written without drivers or loads. A driver on the clock port would add its delay to every
+# arc of the view, and write_timing_model counts an output load twice, once in the arrival and again in the arc's
+# table. views.tcl sets the slew of every input itself.
+if {$mode ne "views"} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 10 [all_outputs]
 }
-set_load 10 [all_outputs]
 
 # bank bus ports
 # every port is registered inside, so the top's wiring and the far register take 861 ps of the 1111 ps period
