@@ -781,8 +781,9 @@ that it builds is committed.
    * - Liberty
      - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - one OpenROAD session per corner with only that corner loaded, from the
-       SDC in its ``views`` mode, which puts no driving cell on the clock
-       ports
+       SDC in its ``views`` mode, which sets no driving cell and no load,
+       with checks tabled over the input transition (see Partition views
+       against flat timing)
    * - insertion delay
      - ``LEVEL_ss_insertion.txt`` and so on
      - the register mean behind ``core_clk`` at that corner
@@ -851,18 +852,67 @@ and ``FLAT_VIEWS_BANK_SLICE``, by default ``build/front_end/views`` and
 ``build/bank_slice/views``). The eight sessions take about 5 minutes each
 flat and 2 minutes on the views, ``FLAT_JOBS`` at a time.
 
+Writing the views
+-----------------
+
+``flow/views.tcl`` writes each view with ``write_timing_model`` and then
+reworks its checks and output arcs, because the command alone gives views
+that are optimistic against flat timing. Three properties of the command
+were read from the figures that it wrote, against ``report_checks`` on the
+same database:
+
+1. It sets the SDC's derates aside. A setup or hold check at an input is
+   the underated difference between the data path and the clock path
+   inside the partition, and the top does not derate checks, so the
+   partition's 5% was lost on both paths. At FF the hold check of
+   ``bank_slice`` pin ``req_wdata[29]`` (fall) was 81.6 ps, the underated
+   figure, where the derated paths need 91.9 ps.
+2. A check is a single value at the slew of the SDC's driving cell
+   (``BUFx4_ASAP7_75t_R``), while the top drives some partition inputs with
+   edges of 260 to 300 ps through long wires, so the partition's first cells
+   were slower flat.
+3. An output arc is the cell table of the partition's output driver moved
+   to the pin's arrival. That arrival already contained the SDC's 10 fF
+   output load, so the load was counted twice. At FF the arc of
+   ``free_slot[4]`` gave 221 ps at 10 fF where the underated late arrival
+   with that load is 209 ps, which looked like the late derate kept in the
+   arc. The arc is also the late arrival, while the top's hold check needs
+   the early one, which the lower bound of the cells' input capacitance
+   makes about 3% faster at the same corner.
+
+The SDC therefore sets no driving cell and no load in its ``views`` mode,
+and ``flow/views.tcl`` does the following after the insertion delay has
+been measured:
+
+* The clock pin gets a transition of 20 ps at SS, 15 ps at TT and 10 ps at
+  FF, about the edge of the ``BUFx12`` tap buffer by which the top's tree
+  reaches each partition clock pin (18 to 29 ps at SS, 9 to 10 ps at FF on
+  the release top). Without it the registers inside are clocked some 6 ps
+  early at SS.
+* Every check becomes a table over the transition at the input pin (10,
+  40, 160 and 320 ps, the top's slew limit). Each entry is the command's
+  underated value moved by the slack that the pin loses under the
+  partition's derates at that transition, with the inputs launched at the
+  clock pin itself.
+* In the FF view every output arc is moved by the difference between the
+  pin's underated early and late arrivals. The SS and TT views keep the
+  underated late arrival, which the top derates by 1.05 for setup.
+
 Results
 -------
 
 The figures below come from the final top of run P15 with the final
-netlists, SPEF and views of the P13 partitions, the databases of release
-1.0. Slack and differences are in ps, and "optimistic" counts the pins where
-the view is optimistic by more than 5 ps.
+netlists and SPEF of the P13 partitions, the databases of release 1.0,
+once with the views of release 1.0 and once with views written from the
+same P13 databases by the present ``flow/views.tcl``. Slack and differences
+are in ps, and "optimistic" counts the pins where the view is optimistic by
+more than 5 ps. The flat lists are the same in both.
 
 .. list-table::
    :header-rows: 1
 
    * - session
+     - views
      - pins
      - worst flat
      - worst on views
@@ -871,6 +921,7 @@ the view is optimistic by more than 5 ps.
      - mean difference
      - optimistic
    * - ``func`` SS setup
+     - release 1.0
      - 2,103
      - 159.3
      - 163.4
@@ -878,7 +929,17 @@ the view is optimistic by more than 5 ps.
      - 28.8 (``u_front_end/mreq_wdata[93]``)
      - -5.9
      - 1,010
+   * - ``func`` SS setup
+     - present
+     - 2,103
+     - 159.3
+     - 156.5
+     - -21.8 (``u_bank3/free_slot[5]``)
+     - 15.4 (``u_bank1/scan_in``)
+     - -0.5
+     - 51
    * - ``func`` FF hold
+     - release 1.0
      - 2,103
      - -44.4
      - -25.3
@@ -886,7 +947,17 @@ the view is optimistic by more than 5 ps.
      - 15.6 (``u_front_end/window_base[6]``)
      - -11.2
      - 1,345
+   * - ``func`` FF hold
+     - present
+     - 2,103
+     - -44.4
+     - -42.5
+     - -9.4 (``u_bank3/scan_in``)
+     - 17.4 (``u_bank3/free_slot[5]``)
+     - 0.1
+     - 5
    * - ``shift`` SS setup
+     - release 1.0
      - 2,098
      - 5,548.3
      - 5,552.4
@@ -894,7 +965,17 @@ the view is optimistic by more than 5 ps.
      - 28.8 (``u_front_end/mreq_wdata[93]``)
      - -5.8
      - 1,005
+   * - ``shift`` SS setup
+     - present
+     - 2,098
+     - 5,548.3
+     - 5,545.5
+     - -21.8 (``u_bank3/free_slot[5]``)
+     - 15.4 (``u_bank1/scan_in``)
+     - -0.5
+     - 51
    * - ``shift`` FF hold
+     - release 1.0
      - 2,098
      - -44.4
      - -25.3
@@ -902,43 +983,52 @@ the view is optimistic by more than 5 ps.
      - 15.6 (``u_front_end/window_base[6]``)
      - -11.2
      - 1,343
+   * - ``shift`` FF hold
+     - present
+     - 2,098
+     - -44.4
+     - -42.5
+     - -9.4 (``u_bank3/scan_in``)
+     - 17.4 (``u_bank3/free_slot[5]``)
+     - 0.1
+     - 5
 
-The comparison fails on this database. At FF the views hide 19.1 ps of the
-worst hold violation through a partition pin (-44.4 ps flat, -25.3 ps on
-the views). In ``shift`` the reset pins are held by ``test_mode`` and are
-not timed, so five pins fewer are compared. The routed top of P13 before its
-ECO gave the same picture (lowest differences -68.1 ps and -22.9 ps).
+In ``shift`` the reset pins are held by ``test_mode`` and are not timed, so
+five pins fewer are compared. With the present views the worst hold
+violation through a partition pin at FF is within 1.9 ps of the flat figure
+(-42.5 ps against -44.4 ps), and the views carry at most 15.4 ps of
+pessimism at SS and 17.4 ps at FF.
 
-Two properties of the views account for the differences, as read from the
-paths of the largest ones:
+The comparison still fails, on three groups of pins whose differences come
+from the way the top times a view's pins rather than from the figures in
+the views:
 
-1. The setup and hold checks at a partition input are single values,
-   characterized with the input driven by the ``BUFx4_ASAP7_75t_R`` of the
-   partition's SDC. Where the top drives a pin with a slow transition, the
-   partition's first cell is slower flat than the view assumes. On the
-   routed top of P13 before its ECO, at ``u_front_end/window_base[5]``, a
-   ``BUFx3`` on 36 fF gave 262 ps at the pin, and the hold buffer behind it
-   took 161 ps. At ``u_bank1/req_wdata[115]`` an ``INVx1`` on 18 fF gave
-   297 ps, and the hold buffer took 105 ps, so the view was 56.8 ps
-   optimistic there. This
-   is the setup optimism at the inputs. It also reaches the bank outputs
-   that feed ``front_end`` inputs.
-2. A view's output arc holds one delay, and its figures match the
-   partition's late path with the 1.05 derate of the partition's SDC. The
-   top derates it by 0.95 for hold, which leaves it near the nominal delay,
-   while flat the partition's clock and data paths take the 0.95 derate.
-   At ``u_front_end/mreq_addr[11]`` the view gave 270 ps from the clock
-   pin to the output at FF on that database, and the flat path about 253
-   ps. This is the hold optimism at the outputs.
+1. The top's port delays are set against the register nearest the mean
+   clock arrival. Flat, the mean takes in the partitions' registers, and on
+   the views only the top's own registers and the partitions' clock pins,
+   so the reference is 17.4 ps later at SS and 9.7 ps later at FF on the
+   views. Paths between the partitions' scan pins and the top's scan ports
+   are optimistic by that much: every ``scan_out`` by 16.0 to 18.2 ps at SS
+   and every ``scan_in`` by 5.3 to 9.4 ps at FF.
+2. Between ``bank_slice`` outputs ``free_slot[2]``, ``free_slot[5]`` and
+   ``free_valid`` and their ``front_end`` inputs, each net runs across the
+   block through one top buffer. From the view's pin the top times the net
+   and its buffer 30 ps faster than from the partition's own driver flat
+   (``u_bank3/free_slot[5]`` fall: 153.0 ps to the buffer's output on the
+   views, 182.7 ps flat, both from a 156 ps edge), so these 12 paths are
+   optimistic by 5.8 to 21.8 ps at SS.
+3. The top's tap buffer drives the ``front_end`` clock pin as a lumped
+   19.8 fF, where flat it sees the partition's clock wire through its
+   resistance, so on the views the clock leaves the tap 5.5 ps later at SS
+   (30.7 ps through the tap against 25.3 ps flat). Setup at the
+   ``front_end`` inputs gains about that much on the views, and 22 of them
+   (``cmd_data`` and ``window_base``) are optimistic by 5.1 to 6.0 ps.
 
-The paths of P15 were not read one by one. The top's sign-off on these
-views therefore does not cover the partition pins by itself, and flat timing
-must be met as well. The fix belongs in the views (input checks written per
-input transition, and early output arcs for the fast view). With
-``bank_slice``
-views whose output arcs are 40% faster, all 580 bank outputs of ``func`` SS
-are optimistic by more than 100 ps (at most 214.7 ps), and
-``make flat-compare-bad`` passes.
+The top's sign-off on these views therefore does not cover these pins by
+itself, and flat timing must be met as well. ``make flat-compare-bad``
+passed on the views of release 1.0, where all 580 bank outputs of ``func``
+SS were optimistic by more than 100 ps with output arcs 40% faster. It has
+not been run on the present views.
 
 Known weaknesses
 ================
@@ -962,9 +1052,10 @@ run P15 for ``lab_top``, which does not. The open items below stand in
        (132 endpoints), hold -40.5 ps at FF (518 endpoints) and -19.1 ps at
        SS; the PHY paths are met (hold at least +3.3 ps)
    * - partition views against flat timing
-     - the views are optimistic by up to 68.3 ps for setup at partition
-       inputs and 22.5 ps for hold at partition outputs on the release
-       databases (see Partition views against flat timing)
+     - views written by the present ``flow/views.tcl`` are optimistic by up
+       to 21.8 ps for setup and 9.4 ps for hold at 56 partition pins on the
+       release databases, where the top times the views' pins differently
+       from flat (see Partition views against flat timing)
    * - top clocks
      - port-register skew 76.0 ps at SS against 55.6 ps (486 of 1,020
        core_clk port registers) and clock slew 130.2 ps at TT against 60 ps

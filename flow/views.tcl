@@ -38,15 +38,15 @@ set_input_transition [dict get {SS 20 TT 15 FF 10} $corner] [get_ports core_clk]
 set data_inputs [all_inputs -no_clocks]
 set_input_delay 0 -clock core_clk $data_inputs
 proc input_slacks {} {
-  set times {}
+  set slacks {}
   foreach port [all_inputs -no_clocks] {
     foreach side {max min} check {setup hold} {
       foreach edge {rise fall} {
-        dict set times [get_full_name $port] ${check}_$edge [get_property [sta::get_port_pin $port] slack_${side}_$edge]
+        dict set slacks [get_full_name $port] ${check}_$edge [get_property [sta::get_port_pin $port] slack_${side}_$edge]
       }
     }
   }
-  return $times
+  return $slacks
 }
 set check_slews {10 40 160 320}
 foreach slew $check_slews {
@@ -78,7 +78,7 @@ foreach object $data_inputs {
 
 # output arcs
 # an output arc holds the underated late arrival, which the top derates itself. The FF view, which serves hold,
-# moves it to the early arrival, which the lower capacitance of the pins at FF makes about 3% faster.
+# moves it to the early arrival, which the lower bound of the cells' input capacitance makes about 3% faster.
 if {$corner eq "FF"} {
   foreach port [all_outputs] {
     set pin [sta::get_port_pin $port]
