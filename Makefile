@@ -47,8 +47,10 @@ $(BUILD_DIR)/$(1)/hash/$(4).content: $(BUILD_DIR)/$(1)/$(4)
 	$$(call content_stamp,$$<)
 endef
 
-partition_views = $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/views/$(partition).lef $(BUILD_DIR)/$(partition)/views/$(partition)_ss.lib $(BUILD_DIR)/$(partition)/views/$(partition)_ss_insertion.txt)
+partition_views = $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/views/$(partition).lef $(foreach corner,ss ff,$(BUILD_DIR)/$(partition)/views/$(partition)_$(corner).lib) $(BUILD_DIR)/$(partition)/views/$(partition)_ss_insertion.txt)
 phy_inputs = $(if $(filter lab_top,$(1)),$(PHY_VIEWS))
+# the top's timing stages read the partitions' Liberty views too, so a new view reruns them even where the
+# floorplan comes out the same
 top_inputs = $(if $(filter lab_top,$(1)),$(PHY_VIEWS) $(partition_views))
 cell_gds = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 block_gds = $(if $(filter lab_top,$(1)),$(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/6_final.gds))
@@ -64,13 +66,13 @@ $(call stage_rules,$(1),synth,flow/synth.tcl,1_synth.v,,$(RTL_FILES) $(call phy_
 $(call stage_rules,$(1),floorplan,flow/floorplan.tcl,2_1_floorplan.odb,1_synth.v,$(call top_inputs,$(1)),$(run_openroad))
 $(call stage_rules,$(1),scan_swap,flow/scan_swap.tcl,2_2_scan_swap.odb,2_1_floorplan.odb,,$(run_openroad))
 $(call stage_rules,$(1),pdn,flow/pdn.tcl,2_3_pdn.odb,2_2_scan_swap.odb,,$(run_openroad))
-$(call stage_rules,$(1),global_place,flow/global_place.tcl,3_1_global_place.odb,2_3_pdn.odb,,$(run_openroad))
+$(call stage_rules,$(1),global_place,flow/global_place.tcl,3_1_global_place.odb,2_3_pdn.odb,$(call top_inputs,$(1)),$(run_openroad))
 $(call stage_rules,$(1),scan_stitch,flow/scan_stitch.tcl,3_2_scan_stitch.odb,3_1_global_place.odb,flow/scan_trace.tcl,$(run_openroad))
-$(call stage_rules,$(1),place,flow/place.tcl,3_3_place.odb,3_2_scan_stitch.odb,,$(run_openroad))
-$(call stage_rules,$(1),cts,flow/cts.tcl,4_1_cts.odb,3_3_place.odb,$(if $(filter lab_top,$(1)),flow/clock_trunk.tcl),$(run_openroad))
-$(call stage_rules,$(1),route,flow/route.tcl,5_2_route.odb,4_1_cts.odb,,$(run_openroad))
+$(call stage_rules,$(1),place,flow/place.tcl,3_3_place.odb,3_2_scan_stitch.odb,$(call top_inputs,$(1)),$(run_openroad))
+$(call stage_rules,$(1),cts,flow/cts.tcl,4_1_cts.odb,3_3_place.odb,$(if $(filter lab_top,$(1)),flow/clock_trunk.tcl) $(call top_inputs,$(1)),$(run_openroad))
+$(call stage_rules,$(1),route,flow/route.tcl,5_2_route.odb,4_1_cts.odb,$(call top_inputs,$(1)),$(run_openroad))
 $(if $(filter lab_top,$(1)),$(call stage_rules,$(1),extract,flow/extract.tcl,5_2_route.spef,5_2_route.odb,,$(run_openroad)))
-$(call stage_rules,$(1),eco,$(if $(filter lab_top,$(1)),flow/eco_top.tcl,flow/eco.tcl),5_3_eco.odb,5_2_route.odb,$(if $(filter lab_top,$(1)),$(BUILD_DIR)/$(1)/5_2_route.spef),$(run_openroad))
+$(call stage_rules,$(1),eco,$(if $(filter lab_top,$(1)),flow/eco_top.tcl,flow/eco.tcl),5_3_eco.odb,5_2_route.odb,$(if $(filter lab_top,$(1)),$(BUILD_DIR)/$(1)/5_2_route.spef) $(call top_inputs,$(1)),$(run_openroad))
 $(call stage_rules,$(1),final,flow/finish.tcl,6_final.odb,5_3_eco.odb,,$(run_openroad))
 
 .PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)

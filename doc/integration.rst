@@ -993,6 +993,43 @@ more than 5 ps. The flat lists are the same in both.
      - 0.1
      - 5
 
+On the final top of run P16, whose ECO delayed the early port registers
+and repaired hold at the partition outputs, the present views give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - pins
+     - worst flat
+     - worst on views
+     - lowest difference
+     - highest difference
+     - mean difference
+     - optimistic
+   * - ``func`` SS setup
+     - 2,103
+     - 94.4
+     - 95.5
+     - -16.3 (``u_bank1/free_slot[5]``)
+     - 6.3 (``u_front_end/mreq_wdata[60]``)
+     - -0.5
+     - 34
+   * - ``func`` FF hold
+     - 2,103
+     - -14.7
+     - -14.4
+     - -3.4 (``u_front_end/req_be[12]``)
+     - 12.8 (``u_bank2/free_slot[5]``)
+     - 0.2
+     - 0
+
+The ``shift`` sessions give the same differences. No pin is optimistic by
+more than 5 ps for hold. The 34 setup pins belong to groups 2 and 3 below:
+12 ``free_slot`` and ``free_valid`` bank outputs with their 12 ``front_end``
+inputs, and 10 ``cmd_data`` inputs of ``front_end``. No scan pin of group 1
+is among them on P16.
+
 In ``shift`` the reset pins are held by ``test_mode`` and are not timed, so
 five pins fewer are compared. With the present views the worst hold
 violation through a partition pin at FF is within 1.9 ps of the flat figure
@@ -1035,8 +1072,9 @@ Known weaknesses
 
 The block is not signed off. Release 1.0 delivers the final databases of
 run P13 for ``bank_slice`` and ``front_end``, which give SIGNOFF PASS, and of
-run P15 for ``lab_top``, which does not. The open items below stand in
-``signoff/pending`` with their figures.
+run P15 for ``lab_top``, which does not. Run P16 has since rebuilt the top's
+ECO, and the figures below are those of its final top unless marked. The
+open items stand in ``signoff/pending`` with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -1044,27 +1082,30 @@ run P15 for ``lab_top``, which does not. The open items below stand in
    * - item
      - state
    * - top setup and hold
-     - setup -40.5 ps at SS (``mem_req_ready`` to ``mem_req_wdata[119]``,
-       169 endpoints) and hold -21.4 ps at FF (236 endpoints, partition
-       outputs into top registers) on the final top of P15
+     - setup -24.0 ps at SS (``mem_req_ready`` to a ``u_mem_slice``
+       register, 17 endpoints) and hold -1.2 ps at FF (``mem_rsp_rdata``
+       inputs, 3 endpoints) on the final top of P16
    * - flat timing
-     - FLAT FAIL on the release databases: ``func`` setup -22.7 ps at SS
-       (132 endpoints), hold -40.5 ps at FF (518 endpoints) and -19.1 ps at
-       SS; the PHY paths are met (hold at least +3.3 ps)
+     - FLAT FAIL on the top of P16: ``func`` setup -22.5 ps at SS
+       (14 endpoints), hold -4.3 ps at FF (11 endpoints); the PHY paths are
+       met (hold at least +3.5 ps)
    * - partition views against flat timing
      - views written by the present ``flow/views.tcl`` are optimistic by up
-       to 21.8 ps for setup and 9.4 ps for hold at 56 partition pins on the
-       release databases, where the top times the views' pins differently
-       from flat (see Partition views against flat timing)
+       to 16.3 ps for setup at 34 partition pins on the top of P16, and by
+       none for hold, where the top times the views' pins differently from
+       flat (see Partition views against flat timing). The top of P16 was
+       built on the views of release 1.0
    * - top clocks
-     - port-register skew 76.0 ps at SS against 55.6 ps (486 of 1,020
-       core_clk port registers) and clock slew 130.2 ps at TT against 60 ps
-       on one ``rx_clk`` leaf net in the south strip (P15)
+     - core_clk port-register skew and clock slew pass; the rx_clk
+       port-register skew is 72.8 ps at SS against 57.1 ps, because the
+       ECO's buffer chain on the long ``rx_clk`` leaf put one of its two
+       port registers behind two buffers (P16). The clock report fails
+       (partitions up to +137.2 ps from the core_clk register mean)
    * - top IR drop
-     - 1.726% on ``VDD`` at ``u_bank2`` against 1.7% (P15)
+     - 1.726% on ``VDD`` at ``u_bank2`` against 1.7% (P15 and P16)
    * - top electrical
-     - one pin, ``mem_req_wdata_44__output_buffer/A``, at 327.2 ps against
-       the 320 ps slew limit at SS (P15)
+     - two pins over the 320 ps slew limit at SS, worst
+       ``mem_req_wdata_52__output_buffer/A`` at 371.7 ps (P16)
    * - ``bank_slice`` clock report
      - one SRAM clocked 52.3 ps before the register mean against 50 ps at
        SS (runs P8 and P13)
@@ -1093,4 +1134,5 @@ run P15 for ``lab_top``, which does not. The open items below stand in
      - one extraction serves SS, TT and FF
    * - top Liberty
      - written from the final top of P15 and read by the hand-off check
-       only; no design above the top has been timed with it
+       only; no design above the top has been timed with it, and it was
+       not written again from the top of P16

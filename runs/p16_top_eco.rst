@@ -153,4 +153,10 @@ Unchecked
 ---------
 
 ``make handoff-lab_top`` was not run on P16, so the top's hand-off views
-are still those of P15. The partitions' views were not rewritten.
+are still those of P15. The top of P16 was built and signed off on the
+partitions' views of release 1.0. The reworked ``flow/views.tcl`` and the
+``views`` mode of the partition SDCs came after it (merged in ``19e2b15``);
+the next build reruns the partitions' stages, whose inputs include their
+SDC, writes the new views and rebuilds the top from its floorplan. The
+flat-against-views figures of P16 in doc/integration.rst use views written
+by the present script from the P13 partitions.

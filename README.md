@@ -32,6 +32,9 @@ the routed top of P13. It balances the port registers' clock, keeps the
 routed guides and brings the top to setup -24.0 ps and hold -1.2 ps at
 sign-off, with flat timing at -22.5 ps and -4.3 ps. The top is still not
 signed off (slack, rx_clk port-register skew, two slew pins, IR drop).
+The partitions' views are now written by a reworked `flow/views.tcl`
+(doc/integration.rst, Writing the views), which the top of P16 was not
+built on.
 
 ## Targets and results
 
@@ -54,7 +57,7 @@ SS (0.63 V, 100 C) with 5% OCV, hold at FF, unless the row says otherwise.
 | sustained rate | 100% of PHY word cycles | 100.0% | `+test=workload` |
 | read latency, rx_fifo to tx_fifo | at most 16 core cycles | 16 (15 by the pipeline table; the bench counts the later edge when a tx edge maps to two) | `+test=workload` |
 | static IR drop per rail | 0.3% per partition, 1.7% at the top | bank_slice 0.271%, front_end 0.192%; top 1.726% on VDD at `u_bank2` | P13, P16 |
-| die area | goals 10,780, 10,795 and 98,240 um2 | 10,777.5, 10,790 and 94,904 um2 | P13, P15 |
+| die area | goals 10,780, 10,795 and 98,240 um2 | 10,777.5, 10,790 and 94,904 um2 | P13, P16 |
 | mutants caught, top bench | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | CI |
 
 ## RTL freeze
@@ -120,19 +123,19 @@ Verilator, Icarus Verilog, KLayout, Python 3, and rumur (Debian package, for
 |---|---|
 | `signoff`, `bank_slice` (run P13, release run) | **SIGNOFF PASS**, 28 checks (record written by the run); `--release` PASS in P13 |
 | `signoff`, `front_end` (run P13, release run) | **SIGNOFF PASS**, 28 checks (record written by the run); `--release` PASS in P13 |
-| `signoff`, `lab_top` (run P15, release run) | **SIGNOFF OPEN**: 26 checks pass, `drc`, `lvs`, `rtl`, `mutants`, `faults` and `levels` among them; `slack`, `clocks`, `electrical` and `ir` are open (figures in runs/release_1.0.rst and `signoff/pending`). `--release`: SIGNOFF FAIL on the same four checks, 27 passed |
+| `signoff`, `lab_top` (run P16) | **SIGNOFF OPEN**: 27 checks pass, `drc`, `lvs`, `rtl`, `mutants`, `faults` and `levels` among them; `slack`, `clocks`, `electrical` and `ir` are open (figures in runs/p16_top_eco.rst and `signoff/pending`). Release 1.0 (run P15): SIGNOFF OPEN on the same four, `--release` SIGNOFF FAIL |
 | `signoff` mutants, `lab_top` | pass on the RTL: 29 of 30 caught over all modules (at least 26) and 20 of 20 in control logic (at least 14). The survivor, the write clock of one write-buffer macro inverted, cannot change a port (integration notes, Known weaknesses). |
 | coverage | 100% of lines and branches at every level; in CI |
 | planted faults (`signoff/faults.toml`) | 9 of 9 caught; `tx_ready_margin` (`tx_ready` with two entries free) is caught only by `test=backpressure`, whose slower `tx_clk` fills `tx_fifo` to its last entry |
-| hand-off views (`make handoff-LEVEL`) | built and checked from the final databases of every level (partitions of P13, top of P15) |
+| hand-off views (`make handoff-LEVEL`) | built and checked from the final databases of every level (partitions of P13, top of P15); not built again from the top of P16 or with the present `flow/views.tcl` |
 | floorplan and scan settings (`make check-floorplan`) | release run: pass at every level (top 67,020 checks); fails on the bad database of `scripts/make_bad_floorplan.tcl` |
-| keep-outs and strap rule, routed top (`make check-routed`) | release run: pass on the final top of P15 (67,585 checks); fails on the planted wire and cell of `scripts/make_bad_routed.tcl` |
-| clock report (`make clock-report-LEVEL`) | release run: `front_end` passes; `bank_slice` fails at SS (one SRAM 52.3 ps before the register mean against 50 ps, as in P8 and P13); the routed top fails at SS and FF (core_clk registers -40.6 to +122.3 ps about their mean, partitions up to +99.1 ps); the top's tree database of P13 passed on placement parasitics |
+| keep-outs and strap rule, routed top (`make check-routed`) | pass on the final top of P16 (67,585 checks) and of P15; fails on the planted wire and cell of `scripts/make_bad_routed.tcl` |
+| clock report (`make clock-report-LEVEL`) | release run: `front_end` passes; `bank_slice` fails at SS (one SRAM 52.3 ps before the register mean against 50 ps, as in P8 and P13); the routed top of P16 fails at SS and FF (core_clk registers -46.4 to +156.8 ps about their mean, partitions up to +137.2 ps; P15 -40.6 to +122.3 ps and +99.1 ps); the top's tree database of P13 passed on placement parasitics |
 | four-state run after reset (`make xcheck-LEVEL`) | release run: pass on the final netlists of every level (top: 795 core cycles and 7 register accesses, every handshake known); pass on the RTL; fails on a planted unknown |
-| scan shift through every chain (`make scan-shift-LEVEL`) | release run: pass on the final netlists of every level (the top's nine chains with 0 errors, 32 minutes); fails on a cut chain |
+| scan shift through every chain (`make scan-shift-LEVEL`) | release run: pass on the final netlists of every level (the top's nine chains with 0 errors, 32 minutes); pass on the top of P16 (9 chains, 9,867 shifts); fails on a cut chain |
 | bump feed points (`make power-sources`) | every bump lands on an M9 strap of its rail, three of each rail over each PHY; the committed file comes from the grid of run P10, rows from 28.5 um (the top of P9, on the older grid, gave the file of its own commit); fails on a grid with a strap removed |
-| flat timing (`make flat-timing`) | FLAT FAIL on the release databases: func setup -22.7 ps at SS, hold -40.5 ps at FF, PHY paths met, nothing unannotated; fails on a partition without parasitics |
-| flat against the partitions' views (`make flat-compare`) | COMPARE FAIL on the release databases: views optimistic by up to 68.3 ps (setup, 1,010 pins) and 22.5 ps (hold, 1,345 pins); `make flat-compare-bad` (bank outputs 40% faster) is caught |
+| flat timing (`make flat-timing`) | FLAT FAIL on the top of P16: func setup -22.5 ps at SS (14 endpoints), hold -4.3 ps at FF (11 endpoints), PHY paths met, nothing unannotated (release databases: -22.7 ps and -40.5 ps); fails on a partition without parasitics |
+| flat against the partitions' views (`make flat-compare`) | COMPARE FAIL with the views of the present `flow/views.tcl` on the top of P16: optimistic by up to 16.3 ps at 34 pins for setup, none for hold (views of release 1.0 on the release databases: 68.3 ps at 1,010 pins and 22.5 ps at 1,345 pins); `make flat-compare-bad` (bank outputs 40% faster) is caught |
 | Murphi models (`make model`) | no error, liveness proved, 87 s |
 
 Known weaknesses: the latency figure of 16 uses the bench's rule of counting
