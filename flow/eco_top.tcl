@@ -1,7 +1,14 @@
 set corners {SS FF}
 source flow/common.tcl
 
-read_db $build/5_2_route.odb
+# the ECO runs in two rounds: the first on the routed top (5_2_route to 5_3_eco), the second on the first's
+# routed result with its own extraction (5_3_eco to 5_4_eco2), since the first repairs on the router's estimate
+# of the nets that it changes, and in run P16 the routed result fell 38.5 ps of setup and 4.3 ps of hold short
+# of that estimate.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_eco"}]
+set round [expr {$eco_output eq "5_3_eco" ? "eco" : "eco2"}]
+read_db $build/$eco_input.odb
 set ::clock_tree_built 1
 load_design
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
@@ -20,9 +27,9 @@ grt::have_routes
 # routed wire and drops the router's end extensions.
 estimate_parasitics -global_routing
 foreach corner_name $corners {
-  read_spef -corner $corner_name $build/5_2_route.spef
+  read_spef -corner $corner_name $build/$eco_input.spef
 }
-report_stage eco_before
+report_stage ${round}_before
 
 # the legalizer's grid is built with every cell locked, since buffer insertion places through it and crashed
 # without it (SIGFPE in dpl::Opendp::pointOffMacro)
@@ -46,11 +53,15 @@ foreach inst [$block getInsts] {
   set placed_before([$inst getName]) [instance_state $inst]
 }
 
-# clock pins of the core_clk port registers, by their database pins
+# clock pins of the port registers of each clock, by their database pins: the registers at the ends of timed paths
+# from the inputs and to the outputs. For rx_clk and tx_clk these are the reset synchronizers, whereas sign-off
+# counts other registers of those clocks (u_rx_fifo.u_rx_flush.foreign in run P16).
+set port_clocks {core_clk rx_clk tx_clk}
 proc clock_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
 proc port_registers {} {
+  global port_clocks
   # scan ports are held in functional mode and have no port registers there
   set inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -75,16 +86,18 @@ proc port_registers {} {
     lappend endpoints [get_property $path startpoint]
   }
   set clock_pins [dict create]
+  foreach clock $port_clocks {
+    dict set clock_pins $clock [dict create]
+  }
   foreach endpoint $endpoints {
     if {[string first / [get_full_name $endpoint]] < 0} continue
     foreach pin [get_pins -of_objects [get_cells -of_objects $endpoint]] {
       if {[get_property $pin lib_pin_name] ne "CLK"} continue
-      set clocks {}
       foreach clock [get_property $pin clocks] {
-        lappend clocks [get_name $clock]
-      }
-      if {"core_clk" in $clocks} {
-        dict set clock_pins [sta::sta_to_db_pin $pin] $pin
+        set clock [get_name $clock]
+        if {$clock in $port_clocks} {
+          dict set clock_pins $clock [sta::sta_to_db_pin $pin] $pin
+        }
       }
     }
   }
@@ -106,6 +119,15 @@ proc arrival_spread {pins} {
   }
   return [list $mean $early $late $arrivals]
 }
+proc report_port_registers {when} {
+  global port_pins
+  dict for {clock pins} $port_pins {
+    if {[dict size $pins] == 0} continue
+    lassign [arrival_spread $pins] mean early late
+    puts [format "%s port registers %s: %d, mean %.1f ps, %.1f to %.1f ps about it at SS" \
+      $clock $when [dict size $pins] $mean $early $late]
+  }
+}
 proc load_pins {net_name {iterms all}} {
   set loads {}
   foreach pin [get_pins -of_objects [get_nets $net_name]] {
@@ -116,107 +138,16 @@ proc load_pins {net_name {iterms all}} {
   }
   return $loads
 }
-
-# port-register skew
-# the tree builder gave the taps below the trunk subtrees of unequal depth, and the port registers on the
-# shallow ones (the north strip's west end, the reset synchronizer, one RX leaf) came 51 to 75 ps before the
-# mean at SS, against a limit of 55.6 ps. Each such group gets delay buffers at the head of its subtree, on the
-# highest net that feeds only early registers, until its mean comes near the target.
 set port_pins [port_registers]
-lassign [arrival_spread $port_pins] port_mean early late port_arrival
-puts [format "port registers %d, mean %.1f ps, %.1f to %.1f ps about it at SS" \
-  [dict size $port_pins] $port_mean $early $late]
-set early_limit 40.0
-set target_offset 20.0
-proc clock_driver_net {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    return NULL
-  }
-  return [[[$driver getInst] findITerm A] getNet]
-}
-proc clock_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set output [$inst findITerm Y]
-    if {[string match BUF* $master] && $output ne "NULL" && [$output getNet] ne "NULL"} {
-      lappend sinks {*}[clock_sinks [$output getNet]]
-    } else {
-      lappend sinks $iterm
-    }
-  }
-  return $sinks
-}
-set heads {}
-dict for {iterm arrival} $port_arrival {
-  if {$arrival - $port_mean > -$early_limit} continue
-  set net [$iterm getNet]
-  while {1} {
-    set above [clock_driver_net $net]
-    if {$above eq "NULL"} break
-    set late_sink 0
-    foreach sink [clock_sinks $above] {
-      if {[dict exists $port_arrival $sink] && [dict get $port_arrival $sink] - $port_mean > -$early_limit} {
-        set late_sink 1
-        break
-      }
-    }
-    if {$late_sink} break
-    set net $above
-  }
-  if {[lsearch -exact $heads [$net getName]] < 0} {
-    lappend heads [$net getName]
-  }
-}
-set group 0
-foreach head $heads {
-  set net [$block findNet $head]
-  set x 0
-  set y 0
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [[$iterm getInst] getLocation] load_x load_y
-    set x [expr {$x + $load_x}]
-    set y [expr {$y + $load_y}]
-    incr count
-  }
-  set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
-  set members {}
-  foreach sink [clock_sinks $net] {
-    if {[dict exists $port_pins $sink]} {
-      lappend members [dict get $port_pins $sink]
-    }
-  }
-  set target [expr {$port_mean - $target_offset}]
-  set buffers 0
-  set loads [load_pins $head]
-  while {1} {
-    set sum 0.0
-    foreach pin $members {
-      set sum [expr {$sum + [clock_arrival $pin]}]
-    }
-    set mean [expr {$sum / [llength $members]}]
-    if {$mean >= $target - 8.0 || $buffers == 4} break
-    incr buffers
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads -location $location \
-      -buffer_name clkbuf_eco_skew_$group -net_name clknet_eco_skew_$group
-  }
-  puts [format "%s: %d port registers at %.1f ps at SS after %d delay buffers, target %.1f ps" \
-    $head [llength $members] $mean $buffers $target]
-  incr group
-}
-lassign [arrival_spread $port_pins] port_mean early late port_arrival
-puts [format "port registers after the delay buffers: mean %.1f ps, %.1f to %.1f ps about it at SS" \
-  $port_mean $early $late]
+report_port_registers before
 
 # clock slew on long leaves
 # a leaf whose sinks lie far from its driver (one rx_clk leaf runs 100 um along the south strip) exceeds the
 # 60 ps clock slew limit on its wire alone. Its sinks are grouped by place and fed through a chain of buffers,
-# one at each group and repeaters on long hops, nearest group first.
+# a buffer at each group, driven from the leaf net itself, and repeaters on long hops. In run P16 the groups formed
+# a chain in order of distance, and u_rx_fifo.u_rx_flush.foreign, one of the two rx_clk registers on port paths
+# at sign-off, came behind two buffers of it and 145.6 ps after the other one (port-register skew 72.8 ps
+# against 57.1 ps). This step runs ahead of the port-register balancing below, which then sees its delays.
 set slew_limit 55.0
 set group_radius 15.0
 set hop_limit 30.0
@@ -273,14 +204,8 @@ foreach net_name $slow_nets {
       lappend groups [list $location [list $iterm] [list $location]]
     }
   }
-
-  # each group's buffer takes its own sinks and those of every farther group
-  set remaining {}
-  foreach group $groups {
-    lappend remaining {*}[lindex $group 1]
-  }
-  set previous $source
-  set feed $net_name
+  # each group gets a buffer of its own on the leaf net, with repeaters on a hop longer than the limit, so that
+  # no sink comes behind more than its group's buffer and the repeaters on its own hop
   set links {}
   set stop 0
   foreach group $groups {
@@ -292,13 +217,10 @@ foreach net_name $slow_nets {
       set y [expr {$y + [lindex $location 1]}]
     }
     set centre [list [expr {$x / [llength $locations]}] [expr {$y / [llength $locations]}]]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [load_pins $feed $remaining] -location $centre \
-      -buffer_name clkbuf_eco_slew_${chain}_$stop -net_name clknet_eco_slew_${chain}_$stop
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [load_pins $net_name $iterms] -location $centre \
+      -buffer_name clkbuf_${round}_slew_${chain}_$stop -net_name clknet_${round}_slew_${chain}_$stop
     set buffer [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
-    lappend links [list [$buffer getName] $previous $centre]
-    set previous $centre
-    set feed [[[lindex $iterms 0] getNet] getName]
-    set remaining [lrange $remaining [llength $iterms] end]
+    lappend links [list [$buffer getName] $source $centre]
     incr stop
   }
 
@@ -310,7 +232,7 @@ foreach net_name $slow_nets {
     for {set hop [expr {$hops - 1}]} {$hop > 0} {incr hop -1} {
       insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [load_pins [[$load getNet] getName] [list $load]] \
         -location [point_between $from $to [expr {double($hop) / $hops}]] \
-        -buffer_name clkbuf_eco_slew_${chain}_$stop -net_name clknet_eco_slew_${chain}_$stop
+        -buffer_name clkbuf_${round}_slew_${chain}_$stop -net_name clknet_${round}_slew_${chain}_$stop
       set load [[[[$load getNet] getFirstOutput] getInst] findITerm A]
       incr stop
     }
@@ -318,20 +240,136 @@ foreach net_name $slow_nets {
   puts [format "%s: %d sinks in %d groups, %d buffers" $net_name [llength $sinks] [llength $groups] $stop]
   incr chain
 }
-# the extracted parasitics again over the router's estimate, now with the new clock nets routed. The nets that
-# the buffers split keep their extracted wire with the pins that left them unconnected (STA-1651).
+# the new clock nets get the router's estimate, the others keep their extracted parasitics. The nets that the
+# buffers split keep their extracted wire with the pins that left them unconnected (STA-1651).
 suppress_message STA 1651
 estimate_parasitics -global_routing
 foreach corner_name $corners {
-  read_spef -corner $corner_name $build/5_2_route.spef
+  read_spef -corner $corner_name $build/$eco_input.spef
+}
+report_port_registers "after the chains"
+
+# port-register skew
+# the tree builder gave the taps below the trunk subtrees of unequal depth, and the port registers on the
+# shallow ones (the north strip's west end, the reset synchronizer, one RX leaf) came 51 to 75 ps before the
+# mean at SS, against a limit of 55.6 ps. Each such group gets delay buffers at the head of its subtree, on the
+# highest net that feeds no port register of its clock that is not early, and no clock pin of a partition, SRAM
+# or PHY below a buffer, until its mean comes near the target. The clock pins of such blocks on that net itself
+# stay ahead of the buffers. In run P16 the climb reached a trunk net, and its two delay buffers also delayed
+# u_front_end's clock pin, whose registers then came 137.2 ps after the top's register mean against the plan's
+# 50 ps.
+set early_limit 40.0
+set target_offset 20.0
+proc clock_driver_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output [$inst findITerm Y]
+    if {[string match BUF* $master] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend sinks {*}[clock_sinks [$output getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+proc block_pin {pin} {
+  return [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]
+}
+set group 0
+foreach clock $port_clocks {
+  set clock_pins [dict get $port_pins $clock]
+  if {[dict size $clock_pins] < 2} continue
+  lassign [arrival_spread $clock_pins] clock_mean early late clock_arrivals
+  set heads {}
+  dict for {iterm arrival} $clock_arrivals {
+    if {$arrival - $clock_mean > -$early_limit} continue
+    set net [$iterm getNet]
+    while {1} {
+      set above [clock_driver_net $net]
+      if {$above eq "NULL"} break
+      set keep 0
+      foreach sink [clock_sinks $above] {
+        if {[dict exists $clock_arrivals $sink] && [dict get $clock_arrivals $sink] - $clock_mean > -$early_limit} {
+          set keep 1
+          break
+        }
+        if {[[[$sink getInst] getMaster] isBlock]} {
+          set keep 1
+          break
+        }
+      }
+      if {$keep} break
+      set net $above
+    }
+    if {[lsearch -exact $heads [$net getName]] < 0} {
+      lappend heads [$net getName]
+    }
+  }
+  foreach head $heads {
+    set net [$block findNet $head]
+    set loads {}
+    set kept 0
+    foreach pin [load_pins $head] {
+      if {[block_pin $pin]} {
+        incr kept
+      } else {
+        lappend loads $pin
+      }
+    }
+    if {[llength $loads] == 0} continue
+    set x 0
+    set y 0
+    foreach pin $loads {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    set location [list [ord::dbu_to_microns [expr {$x / [llength $loads]}]] \
+      [ord::dbu_to_microns [expr {$y / [llength $loads]}]]]
+    set members {}
+    foreach sink [clock_sinks $net] {
+      if {[dict exists $clock_pins $sink]} {
+        lappend members [dict get $clock_pins $sink]
+      }
+    }
+    set target [expr {$clock_mean - $target_offset}]
+    set buffers 0
+    while {1} {
+      set sum 0.0
+      foreach pin $members {
+        set sum [expr {$sum + [clock_arrival $pin]}]
+      }
+      set mean [expr {$sum / [llength $members]}]
+      if {$mean >= $target - 8.0 || $buffers == 4} break
+      incr buffers
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads -location $location \
+        -buffer_name clkbuf_${round}_skew_$group -net_name clknet_${round}_skew_$group
+    }
+    puts [format "%s %s: %d port registers at %.1f ps at SS after %d delay buffers, target %.1f ps, %d block clock pins kept ahead" \
+      $clock $head [llength $members] $mean $buffers $target $kept]
+    incr group
+  }
+}
+# the extracted parasitics again over the router's estimate, now with the delay buffers' nets
+estimate_parasitics -global_routing
+foreach corner_name $corners {
+  read_spef -corner $corner_name $build/$eco_input.spef
 }
 foreach pin [slow_clock_pins $slew_limit] {
-  puts [format "clock slew %.1f ps at SS on %s after the chains" [get_property $pin slew_max] [get_full_name $pin]]
+  puts [format "clock slew %.1f ps at SS on %s after the clock changes" [get_property $pin slew_max] [get_full_name $pin]]
 }
-lassign [arrival_spread $port_pins] port_mean early late port_arrival
-puts [format "port registers after the chains: mean %.1f ps, %.1f to %.1f ps about it at SS" \
-  $port_mean $early $late]
-report_stage eco_clock
+report_port_registers "after the clock changes"
+report_stage ${round}_clock
 
 # slew on the routed wires. The placement estimate kept every slew within 320 ps, and the extracted top of run
 # P13 had 129 pins over at SS (up to 476 ps) on the loads of high-fanout placement buffers and on 110 to 190 um
@@ -339,13 +377,15 @@ report_stage eco_clock
 repair_design -slew_margin 20 -cap_margin 10
 
 # buffer removal crashed this step twice on the routed front_end (segmentation fault in UnbufferMove::doMove)
-repair_timing -setup -setup_margin 10 -skip_buffer_removal
-repair_timing -hold -hold_margin 3
+# The margins allow for the detailed route along the kept guides: in run P16 the ECO's estimate gave setup
+# +14.5 ps and hold +3.1 ps at a margin of 10 ps and 3 ps, and sign-off of the routed result -24.0 ps and -1.2 ps.
+repair_timing -setup -setup_margin 20 -skip_buffer_removal
+repair_timing -hold -hold_margin 5
 
 # hold buffers on the north input nets took up to 70 ps of setup from their other loads, and a second setup pass
 # wins most of it back, as in routing
-repair_timing -setup -setup_margin 10 -skip_buffer_removal
-report_stage eco_repaired
+repair_timing -setup -setup_margin 20 -skip_buffer_removal
+report_stage ${round}_repaired
 
 # only new and resized cells move in legalization, so that the guides of the other nets still reach their pins
 set locked {}
@@ -364,7 +404,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # the changed nets are routed globally around the guides of the others
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_${round}.rpt
 global_connect
 
 # every wire is routed again in detail along the guides. With the wires of unchanged nets kept, the detailed
@@ -389,5 +429,5 @@ puts [format "%d cells new, resized or moved, %d wires removed" $changed $wires]
 
 # the router's result depends on its thread count, so the count is fixed here as in routing
 set_thread_count 8
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
-write_stage 5_3_eco
+detailed_route -output_drc $build/reports/${round}_drc.rpt -verbose 1
+write_stage $eco_output

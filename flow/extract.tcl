@@ -1,8 +1,9 @@
 source flow/common.tcl
 
-# parasitics of the routed top, for its ECO stage. The database is not written back, since extract_parasitics
-# rewrites the routed wires.
-read_db $build/5_2_route.odb
+# parasitics of a routed database of the top (5_2_route, or the first ECO round's 5_3_eco), for the ECO round
+# that starts from it. The database is not written back, since extract_parasitics rewrites the routed wires.
+set stage [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route"}]
+read_db $build/$stage.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_2_route.spef
+write_spef $build/$stage.spef
