@@ -27,10 +27,16 @@ lassign [span_um $north_banks] bank_west north_south bank_east north_north
 lassign [span_um $south_banks] - south_south - south_north
 set rx_phy_east [lindex [box_um [sta::sta_to_db_inst [lindex [get_cells -filter "ref_name == serdes_rx_phy"] 0]]] 2]
 set rob_west [tcl::mathfunc::min {*}[lmap inst [get_cells -filter "ref_name =~ fakeregfile_*"] {lindex [box_um [sta::sta_to_db_inst $inst]] 0}]]
+# the plain channel between the two bank columns, which the top can route on every layer: over a partition the
+# top has only M7, and in run P17 the trunk's unbuffered hops straight across u_bank2 and u_bank0 came 54 and
+# 76 ps later on the global route than on the placement estimate that the trunk is balanced on
+lassign [box_um [$block findInst [lindex $north_banks 0]]] - - west_column_east -
+lassign [box_um [$block findInst [lindex $north_banks 1]]] east_column_west - - -
 set line_x [dict create \
   west [expr {($rx_phy_east + $phy_keepout + $front_west) / 2}] \
   east [expr {($bank_east + $rob_west - $sram_halo) / 2}] \
-  spine_west [expr {$bank_west + 1.0}]]
+  spine_west [expr {$bank_west + 1.0}] \
+  channel [expr {($west_column_east + $east_column_west) / 2}]]
 set line_y [dict create \
   south [expr {($core_lly + min($south_south, $front_south)) / 2}] \
   spine [expr {($south_north + $north_south) / 2}] \

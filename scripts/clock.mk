@@ -46,3 +46,13 @@ check-routed-bad: $(BUILD_DIR)/lab_top/hash/3_3_place.odb.content
 	grep -q "^FAIL 1 cells within 6.0 um of u_rx_phy" $(bad_routed)/check_floorplan.log
 	! grep -F "FAIL signal $$(awk '$$1 == "pin" {print $$2}' $(bad_routed)/make_bad.log) " $(bad_routed)/check_floorplan.log
 	@echo "check-routed-bad: the check found the wire over the PHY and the cell in its keep-out"
+
+# clock arrivals of the top's tree database under the placement estimate and under a global route
+# (a measurement for the tree's design, with no verdict)
+.PHONY: clock-estimate-lab_top
+clock-estimate-lab_top: $(BUILD_DIR)/lab_top/hash/4_1_cts.odb.content
+	@mkdir -p $(BUILD_DIR)/lab_top/clock_estimate
+	LEVEL=lab_top ESTIMATE_DB=$(BUILD_DIR)/lab_top/4_1_cts.odb ESTIMATE_DIR=$(BUILD_DIR)/lab_top/clock_estimate \
+	  $(OPENROAD) -log $(BUILD_DIR)/lab_top/logs/clock_estimate.log scripts/clock_estimate.tcl > /dev/null
+	$(PYTHON_EXE) scripts/clock_estimate.py $(BUILD_DIR)/lab_top/clock_estimate/clock_placement.txt \
+	  $(BUILD_DIR)/lab_top/clock_estimate/clock_global_route.txt | tee $(BUILD_DIR)/lab_top/clock_estimate/summary.txt

@@ -56,9 +56,10 @@ set routability_driven 0
 set repair_timing_passes 1
 
 # clock trunks
-# each branch is a path through named lines of the floorplan, x.y: west (RX column), east (reorder region) and
-# spine_west in x, south and north (strips) and spine in y, and port for the clock port's own coordinate. A branch
-# starts at the nearest node already built.
+# each branch is a path through named lines of the floorplan, x.y: west (RX column), east (reorder region),
+# spine_west and channel (the plain channel between the bank columns) in x, south and north (strips) and spine in
+# y, and port for the clock port's own coordinate. A branch starts at the nearest node already built. core_clk
+# climbs from the south strip to the spine and the north strip in the channel, not across the banks.
 set trunk_buffer BUFx12_ASAP7_75t_L
 set trunk_step 40.0
 set delay_buffer BUFx4_ASAP7_75t_L
@@ -68,11 +69,11 @@ set clock_trunks {
     {port.port port.south}
     {port.south west.south west.north}
     {port.south east.south}
-    {port.south port.spine spine_west.spine}
-    {port.spine east.spine east.north}
+    {channel.south channel.spine spine_west.spine}
+    {channel.spine east.spine east.north}
     {east.spine east.south}
-    {port.spine port.north west.north}
-    {port.north east.north}
+    {channel.spine channel.north west.north}
+    {channel.north east.north}
   }
   rx_clk {
     {port.port west.port west.north}
