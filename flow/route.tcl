@@ -9,8 +9,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # global route
 # the top's mem_req ports leave through the 7 um strip north of front_end, where a quarter of the tracks held back
-# left about 40 tiles one track short after 50 rounds
-set_global_routing_layer_adjustment M2-$top_layer [expr {$level eq "lab_top" ? 0.20 : 0.25}]
+# left about 40 tiles one track short after 50 rounds. At 0.20 the fresh route after repair of run P18 still left two
+# tiles there short (GRT-0116, 15 overflow); at 0.15 both routes on P18's tree database cleared, in 25 and 44 extra
+# rounds (the router's own hint, GRT-0704, was 0.11).
+set_global_routing_layer_adjustment M2-$top_layer [expr {$level eq "lab_top" ? 0.15 : 0.25}]
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
 
@@ -20,9 +22,18 @@ repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 repair_timing -setup -setup_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+if {$level eq "lab_top"} {
+  # the top routes globally afresh after repair. Its first global route needs about 33 extra rounds to clear the
+  # north strip above front_end, and the incremental route after repair took 100 minutes in its maze rounds and
+  # ended in GRT-0232 there (run P17, 916 hold buffers); with only 5 buffers and 100 resized cells it was still in
+  # them after 25 minutes (run P18's first attempt). The fresh route takes 4 to 10 minutes.
+  detailed_placement
+  global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion_repair.rpt -verbose
+} else {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+}
 
 if {[check_antennas -report_file $build/reports/antennas_global_route.txt] > 0} {
   repair_antennas -iterations 5
