@@ -100,24 +100,54 @@ on a register leaf directly. ``make clock-report-LEVEL`` measures insertion
 and skew at each corner, and holds registers within 30 ps of their mean and
 SRAM, PHY and partition registers within 50 ps of it.
 
+At the top, each clock runs from its port on a trunk of ``BUFx12``
+buffers placed by script (``flow/clock_trunk.tcl``) along named lines of
+the floorplan: the strips north and south of the banks, the spine band,
+the RX column, the reorder column, and for ``core_clk`` the plain channel
+between the bank columns, in which it climbs from the south strip to the
+spine and on to the north strip. A buffer stands only where rows are, so
+a line across a partition is one unbuffered hop, over which the top can
+route only on M7; the ``core_clk`` trunk crossed ``u_bank2`` and
+``u_bank0`` that way until run P17, and those two hops came 54 and 76 ps
+later once routed than on the placement estimate that the trunk is
+balanced on. Every register group, SRAM, PHY and partition clock pin hangs
+on the trunk node that reaches it soonest through a tap buffer of its own,
+the tree builder works only below the taps, and delay buffers ahead of the
+early taps bring every group to the latest one.
+
 The top's ECO stage adjusts the routed tree in two ways before timing
 repair, on the extracted wires at SS:
 
-* Port registers of ``core_clk`` that arrive more than 40 ps before their
-  mean are delayed. The stage climbs from each such register's leaf to the
-  highest tree net that feeds no port register within 40 ps of the mean,
-  and puts ``BUFx12`` delay buffers in series at its loads until the group
-  comes within 8 ps of 20 ps before the mean. The limit on port-register
-  skew is 5% of the period (55.6 ps) about the mean, at every corner.
 * A leaf with a register clock pin whose slew exceeds 55 ps has its sinks
   grouped within 15 um of each other, and each group gets a ``BUFx12`` at
-  its centre. The group buffers form a chain from the nearest group to the
-  farthest, with repeaters on any hop longer than 30 um.
+  its centre, driven from the leaf itself, with repeaters on any hop from
+  the leaf's driver longer than 30 um. No sink then comes behind more than
+  its own group's buffer and the repeaters on its hop. (Run P16 chained the
+  group buffers from the nearest group to the farthest, which put one rx_clk
+  port register 145.6 ps after the other.)
+* Port registers of ``core_clk``, ``rx_clk`` and ``tx_clk`` that arrive more
+  than 40 ps before their clock's mean are delayed. The stage climbs from
+  each such register's leaf to the highest tree net that feeds no port
+  register of that clock within 40 ps of the mean and no partition, SRAM or
+  PHY clock pin below a buffer, and puts ``BUFx12`` delay buffers in series
+  at its loads, other than such clock pins on the net itself, until the
+  group comes within 8 ps of 20 ps before the mean. The limit on
+  port-register skew is 5% of the period (55.6 ps for ``core_clk``) about
+  the mean, at every corner. The port registers are those at the ends of
+  timed paths from the inputs and to the outputs; for ``rx_clk`` and
+  ``tx_clk`` these are the reset synchronizers, whereas sign-off also counts
+  other registers of those clocks (``u_rx_fifo.u_rx_flush.foreign`` in run
+  P16), which this step does not see.
 
 Only the new and resized cells move in the legalization after repair. The
-wires of unchanged nets stay as routed, and the stage routes again only the
-nets whose pins changed and those of the cells beside every new, resized or
-moved cell.
+changed nets are routed globally around the guides of the others, every
+signal wire is then removed, and the detailed router follows the kept
+guides; with the wires of unchanged nets kept, it stopped with DRT-1231 on a
+kept net (run P16). The ECO runs twice: the first round starts from the
+routed top and its extraction (``5_2_route``), the second from the first
+round's routed result and its own extraction (``5_3_eco``), and writes
+``5_4_eco2``, which the final stage reads. Each round repairs setup with a
+20 ps margin and hold with a 5 ps margin.
 
 Core pipeline
 =============

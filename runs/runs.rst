@@ -363,6 +363,28 @@ clock tree on. Area is the standard-cell area.
      -
      - 70,820.3 with the macros
      - ``p16_top_eco.rst``
+   * - P17
+     - ``lab_top`` from its floorplan on the present views, with the two-round ECO
+     - global route after repair: GRT-0232 (congestion), no routed top
+     - +9.9 (global-route estimate, after repair)
+     - 0.0
+     - 871 endpoints to -105.4 at FF on the global route, 916 hold buffers
+     - 1 track at 8 tiles of the north strip
+     - not routed
+     -
+     -
+     - ``p17_top_rebuild.rst``
+   * - P18
+     - ``lab_top`` from synthesis with the core_clk trunk in the bank channel
+     - global route after repair: GRT-0116, 15 overflow at 2 tiles of the north strip (first attempt stopped in the incremental global route)
+     - +12.1 (global-route estimate, after repair, first attempt)
+     - 0.0
+     - 230 endpoints to -8.9 at FF on the global route, 2 hold buffers
+     -
+     -
+     -
+     -
+     - ``p18_channel_trunk.rst``
    * - S32, S64
      - ``front_end`` synthesis at 32 and 64 entries, ``ext_queue`` of 16
      - synthesis

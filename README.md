@@ -36,6 +36,27 @@ The partitions' views are now written by a reworked `flow/views.tcl`
 (doc/integration.rst, Writing the views), which the top of P16 was not
 built on.
 
+Run P17 (runs/p17_top_rebuild.rst) rebuilt the top on those views. Its
+partitions, rerun on the present SDCs, came out identical in content to
+those of P13. The top's route stage failed (GRT-0232, the north strip
+over capacity after 916 hold buffers). The cause is the core_clk trunk:
+its unbuffered climbs straight across `u_bank2` and `u_bank0` came 54 and
+76 ps later once routed than on the placement estimate that the tree is
+balanced on, so the tree was 35 to 172 ps off after routing. The trunk now
+climbs in the plain channel between the bank columns, where the same
+measurement (`make clock-estimate-lab_top`) gives +4.5 to +31.8 ps at the
+registers. In run P18 (runs/p18_channel_trunk.rst), on that trunk, hold at the
+global route fell from -105.4 ps at 871 endpoints to -8.9 ps at 230, and
+the repair added 2 hold buffers in place of 916; but the global route
+after repair still left the north strip above `u_front_end` two tiles
+short (GRT-0116), so P18 has no routed top either. With the top's global-route
+layer adjustment at 0.15 in place of 0.20, a trial of the same stage
+cleared both global routes (setup +10.2 ps and hold +5.0 ps after repair,
+on the global route's estimate); the flow now uses 0.15. The trial's database then
+routed in detail with no violation (14 threads, outside the flow); the
+flow's own route stage has not yet run with it. The top's figures below remain those
+of P16.
+
 ## Targets and results
 
 Figures come from the sign-off command on the final layouts of the
@@ -83,10 +104,11 @@ R11).
 | `make ci` | the checks of a landing (`.ci/run` calls it) |
 | `make signoff` | every level from RTL to GDS, the sign-off command at every level, and the project's own checks (hours; outside CI) |
 | `make place`, `make place-LEVEL` | every level, or one (`front_end`, `bank_slice`, `lab_top`), to detailed placement |
-| `make cts-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | clock tree, routing (with the ECO stage `5_3_eco`), fill, GDS |
+| `make cts-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | clock tree, routing, the ECO stage (`5_3_eco`; at the top two rounds, `5_3_eco` and `5_4_eco2`, each on an extraction of its own), fill, GDS |
 | `make flat-timing` | flat setup and hold across both levels with each level's sign-off netlist and SPEF, both modes, SS and FF |
 | `make flat-compare` | slack at every partition pin, flat against the partitions' Liberty views, both modes, SS and FF; fails where a view is optimistic by more than 5 ps |
 | `make clock-report-LEVEL` | insertion delay and skew at registers, SRAM, PHY and partition clock pins, per corner |
+| `make clock-estimate-lab_top` | the top's clock arrivals on its tree database under the placement estimate and after a global route, by trunk buffer, macro pin and module (a measurement, no verdict) |
 | `make check-floorplan`, `make check-routed` | floorplan and scan settings on the placed levels; PHY keep-outs and the strap rule on the routed top |
 | `make scan-shift-LEVEL`, `make xcheck-LEVEL`, `make xcheck-rtl` | scan shift through every chain; four-state run after reset (`CHECK_STAGE` picks the database) |
 | `make power-sources`, `make phy-drop` | the top's IR feed points at the bump positions (writes `signoff/lab_top.power.toml`); the drop at the PHY supply pins |
@@ -130,7 +152,7 @@ Verilator, Icarus Verilog, KLayout, Python 3, and rumur (Debian package, for
 | hand-off views (`make handoff-LEVEL`) | built and checked from the final databases of every level (partitions of P13, top of P15); not built again from the top of P16 or with the present `flow/views.tcl` |
 | floorplan and scan settings (`make check-floorplan`) | release run: pass at every level (top 67,020 checks); fails on the bad database of `scripts/make_bad_floorplan.tcl` |
 | keep-outs and strap rule, routed top (`make check-routed`) | pass on the final top of P16 (67,585 checks) and of P15; fails on the planted wire and cell of `scripts/make_bad_routed.tcl` |
-| clock report (`make clock-report-LEVEL`) | release run: `front_end` passes; `bank_slice` fails at SS (one SRAM 52.3 ps before the register mean against 50 ps, as in P8 and P13); the routed top of P16 fails at SS and FF (core_clk registers -46.4 to +156.8 ps about their mean, partitions up to +137.2 ps; P15 -40.6 to +122.3 ps and +99.1 ps); the top's tree database of P13 passed on placement parasitics |
+| clock report (`make clock-report-LEVEL`) | release run: `front_end` passes; `bank_slice` fails at SS (one SRAM 52.3 ps before the register mean against 50 ps, as in P8 and P13); the routed top of P16 fails at SS and FF (core_clk registers -46.4 to +156.8 ps about their mean, partitions up to +137.2 ps; P15 -40.6 to +122.3 ps and +99.1 ps); the top's tree database of P13 passed on placement parasitics; the tree database of P18 (trunk in the bank channel, placement parasitics) passes for core_clk (-12.0 to +14.2 ps), its SRAMs, PHYs and partitions (-14.7 to +7.0 ps) and fails for rx_clk (-53.4 to +28.3 ps at SS, -33.9 to +23.7 ps at FF) |
 | four-state run after reset (`make xcheck-LEVEL`) | release run: pass on the final netlists of every level (top: 795 core cycles and 7 register accesses, every handshake known); pass on the RTL; fails on a planted unknown |
 | scan shift through every chain (`make scan-shift-LEVEL`) | release run: pass on the final netlists of every level (the top's nine chains with 0 errors, 32 minutes); pass on the top of P16 (9 chains, 9,867 shifts); fails on a cut chain |
 | bump feed points (`make power-sources`) | every bump lands on an M9 strap of its rail, three of each rail over each PHY; the committed file comes from the grid of run P10, rows from 28.5 um (the top of P9, on the older grid, gave the file of its own commit); fails on a grid with a strap removed |
