@@ -370,6 +370,64 @@ proc balance_trunk_taps {} {
     set times [lmap {inst value} $arrivals {expr {[lindex $value 0] eq $clock ? [lindex $value 1] : [continue]}}]
     puts [format "clock trunk %s: taps from %.1f to %.1f ps at SS" $clock [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   }
+  balance_early_registers $step
   detailed_placement
   estimate_parasitics -placement
+}
+
+# registers early against their clock's mean
+# The tree builder balances each tap's subtree on its own, and a few registers close to a tap come out early
+# (run P18: five u_rx_fifo entries 46 to 60 ps before the rx_clk mean). Each net's early registers get a chain of
+# delay buffers of their own, ahead of their clock pins alone.
+proc balance_early_registers {step} {
+  global clock_trunks delay_buffer
+  set latencies [::clock_arrival::latencies]
+  set chains 0
+  foreach clock [dict keys $clock_trunks] {
+    if {![dict exists $latencies $clock]} continue
+    set arrivals {}
+    dict for {pin corners} [dict get $latencies $clock] {
+      dict set arrivals $pin [sta::time_sta_ui [dict get $corners SS]]
+    }
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set early_pins {}
+    dict for {pin arrival} $arrivals {
+      if {$arrival < $mean - 20.0} {
+        set db_pin [sta::sta_to_db_pin $pin]
+        dict lappend early_pins [[$db_pin getNet] getName] [list $pin $arrival]
+      }
+    }
+    dict for {net members} $early_pins {
+      set times [lmap member $members {lindex $member 1}]
+      set early [expr {$mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
+      set count [expr {max(1, int(round($early / max($step, 5.0))))}]
+      set pins [lmap member $members {lindex $member 0}]
+      lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found x y
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set name delay_early_${clock}_$chains
+      insert_buffer -buffer_cell $delay_buffer -load_pins $pins -location $location \
+        -buffer_name $name -net_name ${name}_net
+      # each further buffer goes ahead of the one that drives the registers
+      set driver [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
+      for {set index 1} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$driver getName]/A] -location $location \
+          -buffer_name $name -net_name ${name}_net
+      }
+      puts [format "%s: %d registers on %s %.1f ps before the mean of %.1f ps at SS, %d delay buffers" \
+        $clock [llength $pins] $net $early $mean $count]
+      incr chains
+    }
+  }
+  if {$chains} {
+    estimate_parasitics -placement
+    set latencies [::clock_arrival::latencies]
+    foreach clock [dict keys $clock_trunks] {
+      if {![dict exists $latencies $clock]} continue
+      set values [lmap {pin corners} [dict get $latencies $clock] {sta::time_sta_ui [dict get $corners SS]}]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts [format "clock %s: registers %.1f to %.1f ps about their mean at SS" $clock \
+        [expr {[tcl::mathfunc::min {*}$values] - $mean}] [expr {[tcl::mathfunc::max {*}$values] - $mean}]]
+    }
+  }
 }
