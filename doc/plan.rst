@@ -113,7 +113,11 @@ later once routed than on the placement estimate that the trunk is
 balanced on. Every register group, SRAM, PHY and partition clock pin hangs
 on the trunk node that reaches it soonest through a tap buffer of its own,
 the tree builder works only below the taps, and delay buffers ahead of the
-early taps bring every group to the latest one.
+early taps bring every group to the latest one. The tree builder balances
+each tap's subtree on its own, so a few registers close to a tap can still
+come out early. Registers more than 20 ps before their clock's mean then
+get a chain of ``BUFx4`` delay buffers ahead of their own clock pins, one
+for each delay step that the tap balance measured.
 
 The top's ECO stage adjusts the routed tree in two ways before timing
 repair, on the extracted wires at SS:
