@@ -5,7 +5,7 @@ P17: the top rebuilt on the present views, and where its tree slips
 Run P17 rebuilds the top from its floorplan on the partitions' views as
 ``flow/views.tcl`` now writes them (commit ``29b28fd``, the views of
 doc/integration.rst, Writing the views), with the two-round ECO of commit
-``408a746``. The top of P16 had been built on the views of release 1.0.
+``0b1a914``. The top of P16 had been built on the views of release 1.0.
 
 Partitions and views
 --------------------
@@ -178,6 +178,6 @@ Not done in P17
 ---------------
 
 P17 has no routed top, so no sign-off, flat timing or clock report was run
-on it, and the two-round ECO of commit ``408a746`` has not yet run on any
+on it, and the two-round ECO of commit ``0b1a914`` has not yet run on any
 database. The partitions were not signed off again, since their final
 databases are those of P13 in content.

@@ -3,7 +3,7 @@ P18: the top with its core_clk trunk in the channel
 ===============================================
 
 Run P18 rebuilds the top from synthesis with the core_clk trunk climbing in
-the plain channel between the bank columns (commit ``b5e59a8``; cause and
+the plain channel between the bank columns (commit ``9a92c63``; cause and
 measurement in runs/p17_top_rebuild.rst), on the same partitions and views
 as P17. The top's make ran with ``-o`` on the partitions' views and GDS, as
 in P17.
@@ -55,8 +55,9 @@ P17, and was stopped.
 Route stage, second attempt
 ---------------------------
 
-The top's route stage now routes globally afresh after repair (commit
-``40dd44f``, ``flow/route.tcl``). The first global route and the repair
+The top's route stage now routes globally afresh after repair
+(``flow/route.tcl``, commit ``4aa57df``, which also carries the layer
+adjustment of the next section). The first global route and the repair
 came out as in the first attempt (the first route converged after its
 extra rounds, 7 min 31 s). The fresh route after repair ran all 50 extra
 rounds and stopped with ``GRT-0116`` (global routing finished with
