@@ -385,8 +385,10 @@ proc balance_early_registers {step} {
   set chains 0
   foreach clock [dict keys $clock_trunks] {
     if {![dict exists $latencies $clock]} continue
+    # registers only: partition, SRAM and PHY clock pins have targets of their own
     set arrivals {}
     dict for {pin corners} [dict get $latencies $clock] {
+      if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
       dict set arrivals $pin [sta::time_sta_ui [dict get $corners SS]]
     }
     set values [dict values $arrivals]
@@ -424,7 +426,12 @@ proc balance_early_registers {step} {
     set latencies [::clock_arrival::latencies]
     foreach clock [dict keys $clock_trunks] {
       if {![dict exists $latencies $clock]} continue
-      set values [lmap {pin corners} [dict get $latencies $clock] {sta::time_sta_ui [dict get $corners SS]}]
+      set values {}
+      dict for {pin corners} [dict get $latencies $clock] {
+        if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+          lappend values [sta::time_sta_ui [dict get $corners SS]]
+        }
+      }
       set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
       puts [format "clock %s: registers %.1f to %.1f ps about their mean at SS" $clock \
         [expr {[tcl::mathfunc::min {*}$values] - $mean}] [expr {[tcl::mathfunc::max {*}$values] - $mean}]]
