@@ -28,6 +28,10 @@ if {$level eq "lab_top"} {
   # ended in GRT-0232 there (run P17, 916 hold buffers); with only 5 buffers and 100 resized cells it was still in
   # them after 25 minutes (run P18's first attempt). The fresh route takes 4 to 10 minutes.
   detailed_placement
+  # pin access again for the moved and new cells. The access points of the first route stayed in the database, the
+  # second route followed them, and the detailed router's own points then missed those guides at 16,190 nets, so
+  # the ECO's resizer, which builds its trees from the guides, stopped at RSZ-0074 (run P19)
+  pin_access
   global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion_repair.rpt -verbose
 } else {
   global_route -start_incremental
