@@ -637,6 +637,13 @@ line. ``make power-sources`` applies this rule to the built grid, fails on a
 position with no such strap, and writes ``signoff/lab_top.power.toml``, from
 which this table is taken.
 
+A pad lands on every M9 strap of its rail that lies wholly under it, over
+the pad's full 16 um height. The IR check therefore feeds each such strap at
+points 2 um apart along those 16 um (about 17 points a bump, 1,003 for VDD
+and 1,016 for VSS), not at the pad's centre alone. A single point a bump
+concentrates the bump's current in one node of a 1.6 um strap and reads
+1.720% on the routed top of run P19, against 1.399% with the pad's points.
+
 .. list-table::
    :header-rows: 1
 
