@@ -12,73 +12,54 @@ clock, with 875 MHz PHY word clocks and a 100 MHz management clock, as a top
 level `lab_top` with two hardened partitions, `front_end` (once) and
 `bank_slice` (four times), 21 SRAM macros and two black-box PHY macros.
 
-![lab_top routed, run P16](runs/lab_top_route.png)
+![lab_top routed, run P19](runs/lab_top_route.png)
 
-`lab_top` routed in run P16 (commit `3162221`), drawn from its final GDS:
+`lab_top` routed in run P19 (commit `cf2c180`), drawn from its final GDS:
 RX PHY west, `front_end` column, bank rows north and south of the spine
 band, reorder-buffer macros and TX PHY east. The routed partitions of P13
-are in runs/bank_slice_route.png and runs/front_end_route.png.
+are in runs/bank_slice_route.png and runs/front_end_route.png; those of
+P19 are the same databases by content.
 
-**Release 1.0, not signed off.** Release 1.0 is the tagged commit `v1.0`.
-Its release run (`make signoff` from a clean checkout of commit `c66bd1a`,
-runs/release_1.0.rst) gives the verdict of every level. Both partitions give
-SIGNOFF PASS. The top gives no pass: its setup, hold, port-register skew,
-clock slew, one slew pin and the IR drop at `u_bank2` miss, as do flat
-timing and the comparison of flat timing with the partitions' views. Every
-miss stands in `signoff/pending` with its figure and cause.
+**Not signed off.** Release 1.0 is the tagged commit `v1.0`
+(runs/release_1.0.rst). Run P19 (runs/p19_clean_rebuild.rst) rebuilt every
+level from RTL in an empty build folder and ran the sign-off command at
+every level. Both partitions give SIGNOFF PASS. The top passes every check
+but setup: 53 endpoints miss by up to 13.8 ps at SS, all on paths from the
+`mem_req_ready` input to the request queue of `u_mem_slice`. Hold
+(+3.1 ps), the clock checks, the electrical limits and the IR drop (1.399%
+against 1.7%) pass at the top. Flat timing, the comparison of flat timing
+with the partitions' views and two clock reports remain open. Every miss
+stands in `signoff/pending` with its figure and cause.
 
-Since the release, run P16 (runs/p16_top_eco.rst) rebuilt the top's ECO on
-the routed top of P13. It balances the port registers' clock, keeps the
-routed guides and brings the top to setup -24.0 ps and hold -1.2 ps at
-sign-off, with flat timing at -22.5 ps and -4.3 ps. The top is still not
-signed off (slack, rx_clk port-register skew, two slew pins, IR drop).
-The partitions' views are now written by a reworked `flow/views.tcl`
-(doc/integration.rst, Writing the views), which the top of P16 was not
-built on.
-
-Run P17 (runs/p17_top_rebuild.rst) rebuilt the top on those views. Its
-partitions, rerun on the present SDCs, came out identical in content to
-those of P13. The top's route stage failed (GRT-0232, the north strip
-over capacity after 916 hold buffers). The cause is the core_clk trunk:
-its unbuffered climbs straight across `u_bank2` and `u_bank0` came 54 and
-76 ps later once routed than on the placement estimate that the tree is
-balanced on, so the tree was 35 to 172 ps off after routing. The trunk now
-climbs in the plain channel between the bank columns, where the same
-measurement (`make clock-estimate-lab_top`) gives +4.5 to +31.8 ps at the
-registers. In run P18 (runs/p18_channel_trunk.rst), on that trunk, hold at the
-global route fell from -105.4 ps at 871 endpoints to -8.9 ps at 230, and
-the repair added 2 hold buffers in place of 916; but the global route
-after repair still left the north strip above `u_front_end` two tiles
-short (GRT-0116), so P18 has no routed top either. With the top's global-route
-layer adjustment at 0.15 in place of 0.20, a trial of the same stage
-cleared both global routes (setup +10.2 ps and hold +5.0 ps after repair,
-on the global route's estimate); the flow now uses 0.15. The trial's database then
-routed in detail with no violation (14 threads, outside the flow); the
-flow's own route stage has not yet run with it. The top's figures below remain those
-of P16.
+Since P16 the top's core_clk trunk climbs in the plain channel between the
+bank columns, the tree stage delays registers that come out early under
+their tap, the route stage runs a second global route with fresh pin
+access after repair, and the ECO runs in two rounds. The IR check feeds
+each bump's pad along every strap under it (doc/integration.rst, Bump
+positions).
 
 ## Targets and results
 
-Figures come from the sign-off command on the final layouts of the
-partitions of run P13 (commits `1490c64` and `034cde8`, release run of
-commit `c66bd1a`) and of the top of run P16 (commit `3162221`). Setup is at
-SS (0.63 V, 100 C) with 5% OCV, hold at FF, unless the row says otherwise.
+Figures come from the sign-off command on the final layouts of run P19
+(commit `cf2c180`; the partitions' databases equal those of P13 by
+content), unless the row names another run. Setup is at SS (0.63 V, 100 C)
+with 5% OCV, hold at FF, unless the row says otherwise.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 900 MHz, WNS >= 0 | bank_slice +12.8 ps, front_end +3.3 ps; top -24.0 ps (`mem_req_ready` to a `u_mem_slice` register, 17 endpoints) | P13, P16 |
-| hold at FF | WNS >= 0 | bank_slice +2.7 ps, front_end +3.2 ps; top -1.2 ps (`mem_rsp_rdata` inputs, 3 endpoints) | P13, P16 |
+| core clock, setup at SS | 900 MHz, WNS >= 0 | bank_slice +12.8 ps, front_end +3.3 ps; top -13.8 ps (`mem_req_ready` to `u_mem_slice` request registers, 53 endpoints) | P19 |
+| hold at FF | WNS >= 0 | bank_slice +2.7 ps, front_end +3.2 ps, top +3.1 ps | P19 |
 | flat setup and hold, both modes, extracted | met | FLAT FAIL: func setup -22.5 ps at SS (14 endpoints), hold -4.3 ps at FF (11 endpoints); PHY paths met | P16 |
-| top clock, port registers about their mean | 55.6 ps (sign-off) | core_clk passes at SS, TT and FF; rx_clk 72.8 ps at SS against 57.1 ps (one of its two port registers) | P16 |
-| top clock, registers about their mean | 30 ps (clock report) | FAIL: core_clk registers -46.4 to +156.8 ps at SS, partitions up to +137.2 ps from the core_clk mean against 50 ps (routed); the tree database of P13 passed on placement parasitics (-14.6 to +22.2 ps) | P16 |
+| top clock, port registers about their mean | 55.6 ps (sign-off) | pass for core_clk, rx_clk and tx_clk at SS, TT and FF | P19 |
+| top clock, registers about their mean | 30 ps (clock report) | tree database passes at SS and FF (core_clk -12.0 to +14.2 ps, rx_clk -21.9 to +28.0 ps); the routed top fails (core_clk -38.9 to +127.8 ps at SS), where the flow's own timing gives 629.5 to 671.4 ps for every core_clk register | P19 |
 | placed cells, all levels | about 107,000 | bank_slice 13,418 each, front_end 27,761 (clock, hold and fill aside: see doc/plan.rst) | P8 |
 | synthesized cells | bank_slice about 18,000, front_end about 22,000, top about 13,000 | 11,127, 22,615 | P13 |
 | utilization at floorplan | bank_slice 52%, front_end 54% | 51.9%, 53.8% | P3 |
 | SLVT share | at most 25% of cells | 8.6% at placement | P3 |
 | sustained rate | 100% of PHY word cycles | 100.0% | `+test=workload` |
 | read latency, rx_fifo to tx_fifo | at most 16 core cycles | 16 (15 by the pipeline table; the bench counts the later edge when a tx edge maps to two) | `+test=workload` |
-| static IR drop per rail | 0.3% per partition, 1.7% at the top | bank_slice 0.271%, front_end 0.192%; top 1.726% on VDD at `u_bank2` | P13, P16 |
-| die area | goals 10,780, 10,795 and 98,240 um2 | 10,777.5, 10,790 and 94,904 um2 | P13, P16 |
+| static IR drop per rail | 0.3% per partition, 1.7% at the top | bank_slice 0.271%, front_end 0.192%; top passes (1.399% on VDD on the routed top with the pads' feed points) | P13, P19 |
+| die area | goals 10,780, 10,795 and 98,240 um2 | 10,777.5, 10,790 and 94,904 um2 | P19 |
 | mutants caught, top bench | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | CI |
 
 ## RTL freeze
@@ -143,9 +124,9 @@ Verilator, Icarus Verilog, KLayout, Python 3, and rumur (Debian package, for
 
 | check | state |
 |---|---|
-| `signoff`, `bank_slice` (run P13, release run) | **SIGNOFF PASS**, 28 checks (record written by the run); `--release` PASS in P13 |
-| `signoff`, `front_end` (run P13, release run) | **SIGNOFF PASS**, 28 checks (record written by the run); `--release` PASS in P13 |
-| `signoff`, `lab_top` (run P16) | **SIGNOFF OPEN**: 27 checks pass, `drc`, `lvs`, `rtl`, `mutants`, `faults` and `levels` among them; `slack`, `clocks`, `electrical` and `ir` are open (figures in runs/p16_top_eco.rst and `signoff/pending`). Release 1.0 (run P15): SIGNOFF OPEN on the same four, `--release` SIGNOFF FAIL |
+| `signoff`, `bank_slice` (run P19) | **SIGNOFF PASS**, 29 checks; the same final database as P13 and the release run by content |
+| `signoff`, `front_end` (run P19) | **SIGNOFF PASS**, 29 checks; the same final database as P13 and the release run by content |
+| `signoff`, `lab_top` (run P19) | **SIGNOFF OPEN** on `slack` alone (setup -13.8 ps at SS, 53 endpoints); `clocks`, `electrical` and `ir` pass, which missed in P16 (figures in runs/p19_clean_rebuild.rst and `signoff/pending`). Release 1.0 (run P15): SIGNOFF OPEN on slack, clocks, electrical and ir |
 | `signoff` mutants, `lab_top` | pass on the RTL: 29 of 30 caught over all modules (at least 26) and 20 of 20 in control logic (at least 14). The survivor, the write clock of one write-buffer macro inverted, cannot change a port (integration notes, Known weaknesses). |
 | coverage | 100% of lines and branches at every level; in CI |
 | planted faults (`signoff/faults.toml`) | 9 of 9 caught; `tx_ready_margin` (`tx_ready` with two entries free) is caught only by `test=backpressure`, whose slower `tx_clk` fills `tx_fifo` to its last entry |
@@ -155,7 +136,7 @@ Verilator, Icarus Verilog, KLayout, Python 3, and rumur (Debian package, for
 | clock report (`make clock-report-LEVEL`) | release run: `front_end` passes; `bank_slice` fails at SS (one SRAM 52.3 ps before the register mean against 50 ps, as in P8 and P13); the routed top of P16 fails at SS and FF (core_clk registers -46.4 to +156.8 ps about their mean, partitions up to +137.2 ps; P15 -40.6 to +122.3 ps and +99.1 ps); the top's tree database of P13 passed on placement parasitics; the tree database of P18 (trunk in the bank channel, placement parasitics) passes for core_clk (-12.0 to +14.2 ps), its SRAMs, PHYs and partitions (-14.7 to +7.0 ps) and fails for rx_clk (-53.4 to +28.3 ps at SS, -33.9 to +23.7 ps at FF) |
 | four-state run after reset (`make xcheck-LEVEL`) | release run: pass on the final netlists of every level (top: 795 core cycles and 7 register accesses, every handshake known); pass on the RTL; fails on a planted unknown |
 | scan shift through every chain (`make scan-shift-LEVEL`) | release run: pass on the final netlists of every level (the top's nine chains with 0 errors, 32 minutes); pass on the top of P16 (9 chains, 9,867 shifts); fails on a cut chain |
-| bump feed points (`make power-sources`) | every bump lands on an M9 strap of its rail, three of each rail over each PHY; the committed file comes from the grid of run P10, rows from 28.5 um (the top of P9, on the older grid, gave the file of its own commit); fails on a grid with a strap removed |
+| bump feed points (`make power-sources`) | every bump lands on an M9 strap of its rail, three of each rail over each PHY, and each pad feeds every strap of its rail under it at points 2 um apart; the committed file comes from the grid of run P19 (the same grid as P10); fails on a grid with a strap removed |
 | flat timing (`make flat-timing`) | FLAT FAIL on the top of P16: func setup -22.5 ps at SS (14 endpoints), hold -4.3 ps at FF (11 endpoints), PHY paths met, nothing unannotated (release databases: -22.7 ps and -40.5 ps); fails on a partition without parasitics |
 | flat against the partitions' views (`make flat-compare`) | COMPARE FAIL with the views of the present `flow/views.tcl` on the top of P16: optimistic by up to 16.3 ps at 34 pins for setup, none for hold (views of release 1.0 on the release databases: 68.3 ps at 1,010 pins and 22.5 ps at 1,345 pins); `make flat-compare-bad` (bank outputs 40% faster) is caught |
 | Murphi models (`make model`) | no error, liveness proved, 87 s |
