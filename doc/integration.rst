@@ -1080,40 +1080,35 @@ Known weaknesses
 
 The block is not signed off. Release 1.0 delivers the final databases of
 run P13 for ``bank_slice`` and ``front_end``, which give SIGNOFF PASS, and of
-run P15 for ``lab_top``, which does not. Run P16 has since rebuilt the top's
-ECO, and the figures below are those of its final top unless marked. The
-open items stand in ``signoff/pending`` with their figures.
+run P15 for ``lab_top``, which does not. Run P19 has since rebuilt every
+level (the partitions equal those of P13 by content), and the figures below
+are those of its final top unless marked. The open items stand in
+``signoff/pending`` with their figures.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - state
-   * - top setup and hold
-     - setup -24.0 ps at SS (``mem_req_ready`` to a ``u_mem_slice``
-       register, 17 endpoints) and hold -1.2 ps at FF (``mem_rsp_rdata``
-       inputs, 3 endpoints) on the final top of P16
+   * - top setup
+     - setup -13.8 ps at SS at 53 endpoints, all on paths from the
+       ``mem_req_ready`` input (500 ps external budget) to the request
+       queue of ``u_mem_slice``; hold +3.1 ps at FF
    * - flat timing
-     - FLAT FAIL on the top of P16: ``func`` setup -22.5 ps at SS
-       (14 endpoints), hold -4.3 ps at FF (11 endpoints); the PHY paths are
-       met (hold at least +3.5 ps)
+     - FLAT FAIL: ``func`` setup -16.3 ps at SS (60 endpoints, the same
+       paths); hold is met in both modes (+2.7 ps at FF), and the PHY
+       paths are met (hold at least +4.9 ps)
    * - partition views against flat timing
      - views written by the present ``flow/views.tcl`` are optimistic by up
-       to 16.3 ps for setup at 34 partition pins on the top of P16, and by
-       none for hold, where the top times the views' pins differently from
-       flat (see Partition views against flat timing). The top of P16 was
-       built on the views of release 1.0
+       to 13.6 ps for setup at 41 partition pins, and by none for hold,
+       where the top times the views' pins differently from flat (see
+       Partition views against flat timing)
    * - top clocks
-     - core_clk port-register skew and clock slew pass; the rx_clk
-       port-register skew is 72.8 ps at SS against 57.1 ps, because the
-       ECO's buffer chain on the long ``rx_clk`` leaf put one of its two
-       port registers behind two buffers (P16). The clock report fails
-       (partitions up to +137.2 ps from the core_clk register mean)
-   * - top IR drop
-     - 1.726% on ``VDD`` at ``u_bank2`` against 1.7% (P15 and P16)
-   * - top electrical
-     - two pins over the 320 ps slew limit at SS, worst
-       ``mem_req_wdata_52__output_buffer/A`` at 371.7 ps (P16)
+     - sign-off's port-register skew and clock slew pass. The clock report
+       on the routed top fails (core_clk registers -38.9 to +127.8 ps about
+       their mean at SS), where the flow's own timing of the same database
+       puts every core_clk register within 629.5 to 671.4 ps; the tree
+       database passes
    * - ``bank_slice`` clock report
      - one SRAM clocked 52.3 ps before the register mean against 50 ps at
        SS (runs P8 and P13)
@@ -1141,6 +1136,5 @@ open items stand in ``signoff/pending`` with their figures.
    * - SPEF corners
      - one extraction serves SS, TT and FF
    * - top Liberty
-     - written from the final top of P15 and read by the hand-off check
-       only; no design above the top has been timed with it, and it was
-       not written again from the top of P16
+     - written from the final top of P19 and read by the hand-off check
+       only; no design above the top has been timed with it

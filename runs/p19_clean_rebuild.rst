@@ -150,7 +150,15 @@ change; it is not in the flow.
 Sign-off of the top
 -------------------
 
-``signoff run signoff/lab_top.toml -j 14`` on the final database:
+The first ``signoff run signoff/lab_top.toml -j 14`` on the final
+database (21 minutes) ended SIGNOFF FAIL only because its pending rows for
+clocks and electrical had nothing left to fail, and because the figures
+recorded by the release run had moved (``record``). With those rows removed,
+a second run with ``--record`` (20 minutes, which rewrote the top's rows of
+runs/signoff.csv) gives::
+
+   SIGNOFF OPEN lab_top (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, rebuilt, record
+
 
 .. list-table::
    :header-rows: 1
@@ -188,6 +196,16 @@ Own checks on the final top
 ---------------------------
 
 * ``make check-routed``: 67,585 checks, 0 failed.
+* ``make scan-shift-lab_top`` (``CHECK_STAGE=6_final``): 9 chains, 9,867
+  shifts, pass. ``make xcheck-lab_top``: 795 core cycles after reset and 7
+  register accesses, every handshake known, pass.
+* ``make flat-timing``: FLAT FAIL on func setup at SS, -16.3 ps at 60
+  endpoints (347.4 ps in all), the same ``mem_req_ready`` paths; hold is
+  met in both modes (+2.7 ps at FF, P16 -4.3 ps), shift is met, the PHY
+  paths are met and nothing is unannotated.
+* ``make flat-compare``: COMPARE FAIL, 41 partition pins optimistic by
+  more than 5 ps for setup at SS (up to 13.6 ps at ``u_bank3/free_slot[5]``),
+  none at FF (P16: 34 pins, up to 16.3 ps).
 * ``make clock-report-lab_top`` (``CLOCK_STAGE=6_final``) fails: core_clk
   registers -38.9 to +127.8 ps about their mean of 498.8 ps at SS,
   ``u_front_end`` +124.6 ps from it. The flow's own timing of the same
@@ -198,6 +216,13 @@ Own checks on the final top
 
 Not done in P19
 ---------------
+
+``make handoff-front_end handoff-bank_slice`` built and checked both
+partitions' hand-off from the final databases. ``make handoff-lab_top``
+stopped in ``flow/views.tcl``: its input-check step sets an input delay on
+every input of the level, and at the top ``reg_addr[0]`` already has the
+port budget's input delay with a reference pin, which OpenSTA cannot
+replace. The top's hand-off was therefore not built from P19.
 
 The partitions' routing stage was not rerun after ``bd3da09``, which
 changes ``flow/route.tcl`` in the top's branch only (the partitions' make

@@ -385,6 +385,17 @@ clock tree on. Area is the standard-cell area.
      -
      -
      - ``p18_channel_trunk.rst``
+   * - P19
+     - every level from an empty build; ``lab_top`` with the early-register delay chains, pin access before the second global route, two ECO rounds
+     - final GDS, sign-off (partitions SIGNOFF PASS, the top open on setup alone)
+     - -14.6 (extracted; sign-off -13.8)
+     - -250.5
+     - +3.1 at FF (sign-off +3.1)
+     - 0
+     - 0 router violations
+     -
+     - 70,683.1 with the macros
+     - ``p19_clean_rebuild.rst``
    * - S32, S64
      - ``front_end`` synthesis at 32 and 64 entries, ``ext_queue`` of 16
      - synthesis
@@ -428,6 +439,6 @@ Pictures in this folder:
        die, SRAM outlines with names; ``make RUN_NAME=P13
        build/LEVEL/reports/route.png``)
    * - ``lab_top_route.png``
-     - P16, final GDS
-     - ``flow/route_image.py`` (``make RUN_NAME=P16
+     - P19, final GDS
+     - ``flow/route_image.py`` (``make RUN_NAME=P19
        build/lab_top/reports/route.png``)

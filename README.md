@@ -49,7 +49,7 @@ with 5% OCV, hold at FF, unless the row says otherwise.
 |---|---|---|---|
 | core clock, setup at SS | 900 MHz, WNS >= 0 | bank_slice +12.8 ps, front_end +3.3 ps; top -13.8 ps (`mem_req_ready` to `u_mem_slice` request registers, 53 endpoints) | P19 |
 | hold at FF | WNS >= 0 | bank_slice +2.7 ps, front_end +3.2 ps, top +3.1 ps | P19 |
-| flat setup and hold, both modes, extracted | met | FLAT FAIL: func setup -22.5 ps at SS (14 endpoints), hold -4.3 ps at FF (11 endpoints); PHY paths met | P16 |
+| flat setup and hold, both modes, extracted | met | FLAT FAIL: func setup -16.3 ps at SS (60 endpoints, the `mem_req_ready` paths); hold met in both modes (+2.7 ps at FF); PHY paths met | P19 |
 | top clock, port registers about their mean | 55.6 ps (sign-off) | pass for core_clk, rx_clk and tx_clk at SS, TT and FF | P19 |
 | top clock, registers about their mean | 30 ps (clock report) | tree database passes at SS and FF (core_clk -12.0 to +14.2 ps, rx_clk -21.9 to +28.0 ps); the routed top fails (core_clk -38.9 to +127.8 ps at SS), where the flow's own timing gives 629.5 to 671.4 ps for every core_clk register | P19 |
 | placed cells, all levels | about 107,000 | bank_slice 13,418 each, front_end 27,761 (clock, hold and fill aside: see doc/plan.rst) | P8 |
@@ -130,15 +130,15 @@ Verilator, Icarus Verilog, KLayout, Python 3, and rumur (Debian package, for
 | `signoff` mutants, `lab_top` | pass on the RTL: 29 of 30 caught over all modules (at least 26) and 20 of 20 in control logic (at least 14). The survivor, the write clock of one write-buffer macro inverted, cannot change a port (integration notes, Known weaknesses). |
 | coverage | 100% of lines and branches at every level; in CI |
 | planted faults (`signoff/faults.toml`) | 9 of 9 caught; `tx_ready_margin` (`tx_ready` with two entries free) is caught only by `test=backpressure`, whose slower `tx_clk` fills `tx_fifo` to its last entry |
-| hand-off views (`make handoff-LEVEL`) | built and checked from the final databases of every level (partitions of P13, top of P15); not built again from the top of P16 or with the present `flow/views.tcl` |
+| hand-off views (`make handoff-LEVEL`) | built and checked from the final databases of P19 for both partitions; the top's stops in `flow/views.tcl`, whose input-check step sets an input delay on every input and meets the reference-pin input delay that the port budgets give `reg_addr[0]` (OpenSTA cannot replace it), so the top's hand-off of P15 is the last one built |
 | floorplan and scan settings (`make check-floorplan`) | release run: pass at every level (top 67,020 checks); fails on the bad database of `scripts/make_bad_floorplan.tcl` |
-| keep-outs and strap rule, routed top (`make check-routed`) | pass on the final top of P16 (67,585 checks) and of P15; fails on the planted wire and cell of `scripts/make_bad_routed.tcl` |
-| clock report (`make clock-report-LEVEL`) | release run: `front_end` passes; `bank_slice` fails at SS (one SRAM 52.3 ps before the register mean against 50 ps, as in P8 and P13); the routed top of P16 fails at SS and FF (core_clk registers -46.4 to +156.8 ps about their mean, partitions up to +137.2 ps; P15 -40.6 to +122.3 ps and +99.1 ps); the top's tree database of P13 passed on placement parasitics; the tree database of P18 (trunk in the bank channel, placement parasitics) passes for core_clk (-12.0 to +14.2 ps), its SRAMs, PHYs and partitions (-14.7 to +7.0 ps) and fails for rx_clk (-53.4 to +28.3 ps at SS, -33.9 to +23.7 ps at FF) |
-| four-state run after reset (`make xcheck-LEVEL`) | release run: pass on the final netlists of every level (top: 795 core cycles and 7 register accesses, every handshake known); pass on the RTL; fails on a planted unknown |
-| scan shift through every chain (`make scan-shift-LEVEL`) | release run: pass on the final netlists of every level (the top's nine chains with 0 errors, 32 minutes); pass on the top of P16 (9 chains, 9,867 shifts); fails on a cut chain |
+| keep-outs and strap rule, routed top (`make check-routed`) | pass on the final top of P19 (67,585 checks), as on P16 and P15; fails on the planted wire and cell of `scripts/make_bad_routed.tcl` |
+| clock report (`make clock-report-LEVEL`) | release run: `front_end` passes; `bank_slice` fails at SS (one SRAM 52.3 ps before the register mean against 50 ps, as in P8 and P13); the top's tree database of P19 passes at SS and FF (core_clk -12.0 to +14.2 ps, rx_clk -21.9 to +28.0 ps, partitions -14.7 to +7.0 ps); the routed top of P19 fails (core_clk -38.9 to +127.8 ps about their mean at SS, `u_front_end` +124.6 ps), while the flow's own timing of the same database puts every core_clk register within 629.5 to 671.4 ps; the difference is not explained |
+| four-state run after reset (`make xcheck-LEVEL`) | pass on the final netlists of P19 at the top (795 core cycles and 7 register accesses, every handshake known) and of the release run at every level; pass on the RTL; fails on a planted unknown |
+| scan shift through every chain (`make scan-shift-LEVEL`) | pass on the final netlists of P19 at the top (9 chains, 9,867 shifts) and of the release run at every level; fails on a cut chain |
 | bump feed points (`make power-sources`) | every bump lands on an M9 strap of its rail, three of each rail over each PHY, and each pad feeds every strap of its rail under it at points 2 um apart; the committed file comes from the grid of run P19 (the same grid as P10); fails on a grid with a strap removed |
-| flat timing (`make flat-timing`) | FLAT FAIL on the top of P16: func setup -22.5 ps at SS (14 endpoints), hold -4.3 ps at FF (11 endpoints), PHY paths met, nothing unannotated (release databases: -22.7 ps and -40.5 ps); fails on a partition without parasitics |
-| flat against the partitions' views (`make flat-compare`) | COMPARE FAIL with the views of the present `flow/views.tcl` on the top of P16: optimistic by up to 16.3 ps at 34 pins for setup, none for hold (views of release 1.0 on the release databases: 68.3 ps at 1,010 pins and 22.5 ps at 1,345 pins); `make flat-compare-bad` (bank outputs 40% faster) is caught |
+| flat timing (`make flat-timing`) | FLAT FAIL on P19: func setup -16.3 ps at SS (60 endpoints, 347.4 ps in all), hold met in both modes, PHY paths met, nothing unannotated (P16: -22.5 ps and -4.3 ps); fails on a partition without parasitics |
+| flat against the partitions' views (`make flat-compare`) | COMPARE FAIL on P19: optimistic by up to 13.6 ps at 41 pins for setup at SS, none at FF (P16: 34 pins, up to 16.3 ps); `make flat-compare-bad` (bank outputs 40% faster) is caught |
 | Murphi models (`make model`) | no error, liveness proved, 87 s |
 
 Known weaknesses: the latency figure of 16 uses the bench's rule of counting
