@@ -51,6 +51,12 @@ foreach net [$block getNets] {
 if {$parasitics eq "extracted parasitics"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  # the timer sees the extraction only once it is read back as SPEF. Without it the routed nets had no wire at
+  # all, and the routed top of run P19 read a core_clk register mean of 498.8 ps at SS against 653.8 ps.
+  set spef [file join $report_dir clock_$corner.spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } else {
   estimate_parasitics -placement
 }
