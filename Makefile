@@ -76,7 +76,10 @@ $(call stage_rules,$(1),eco,$(if $(filter lab_top,$(1)),flow/eco_top.tcl,flow/ec
 # the top's second ECO round, on the first round's routed result and its own extraction
 $(if $(filter lab_top,$(1)),$(call stage_rules,$(1),extract_eco,flow/extract.tcl,5_3_eco.spef,5_3_eco.odb,,ECO_INPUT=5_3_eco $(run_openroad)))
 $(if $(filter lab_top,$(1)),$(call stage_rules,$(1),eco2,flow/eco_top.tcl,5_4_eco2.odb,5_3_eco.odb,$(BUILD_DIR)/$(1)/5_3_eco.spef $(call top_inputs,$(1)),ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco2 $(run_openroad)))
-$(call stage_rules,$(1),final,flow/finish.tcl,6_final.odb,$(if $(filter lab_top,$(1)),5_4_eco2.odb,5_3_eco.odb),,$(run_openroad))
+# the top's swap of threshold flavours on the second round's routed result and its own extraction
+$(if $(filter lab_top,$(1)),$(call stage_rules,$(1),extract_eco2,flow/extract.tcl,5_4_eco2.spef,5_4_eco2.odb,,ECO_INPUT=5_4_eco2 $(run_openroad)))
+$(if $(filter lab_top,$(1)),$(call stage_rules,$(1),vt,flow/eco_vt.tcl,5_5_vt.odb,5_4_eco2.odb,$(BUILD_DIR)/$(1)/5_4_eco2.spef $(call top_inputs,$(1)),$(run_openroad)))
+$(call stage_rules,$(1),final,flow/finish.tcl,6_final.odb,$(if $(filter lab_top,$(1)),5_5_vt.odb,5_3_eco.odb),,$(run_openroad))
 
 .PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
 synth-$(1): $(BUILD_DIR)/$(1)/1_synth.v

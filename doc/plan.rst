@@ -150,8 +150,19 @@ guides; with the wires of unchanged nets kept, it stopped with DRT-1231 on a
 kept net (run P16). The ECO runs twice: the first round starts from the
 routed top and its extraction (``5_2_route``), the second from the first
 round's routed result and its own extraction (``5_3_eco``), and writes
-``5_4_eco2``, which the final stage reads. Each round repairs setup with a
-20 ps margin and hold with a 5 ps margin.
+``5_4_eco2``. Each round repairs setup with a 20 ps margin and hold with a
+5 ps margin.
+
+Each round repairs on the router's estimate of the nets that it changes, and
+the routed result of the second round fell 7 to 15 ps short of it (run P19).
+A last stage (``flow/eco_vt.tcl``, ``5_5_vt``, which the final stage reads)
+therefore changes no placement and no wire. On the second round's routed
+database and its own extraction, it gives cells on paths with less than
+10 ps of setup slack at SS the SLVT flavour of the same cell, whose layout
+differs in the threshold implant alone. Each path gives up the cell with the
+largest delay in each pass. A cell with less than 12 ps of hold slack at
+either corner keeps its flavour. The stage lists the swapped cells in
+``5_5_vt.swaps`` and reports the SLVT share of the top's cells.
 
 Core pipeline
 =============
