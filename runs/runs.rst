@@ -396,6 +396,17 @@ clock tree on. Area is the standard-cell area.
      -
      - 70,683.1 with the macros
      - ``p19_clean_rebuild.rst``
+   * - P20
+     - ``lab_top`` from the second ECO round of P19, with the threshold-voltage swap on the routed database
+     - final GDS, sign-off (the top SIGNOFF PASS)
+     - +10.0 (extracted; sign-off +10.9)
+     - 0
+     - +3.1 at FF (sign-off +3.1)
+     - 0
+     - 0 router violations
+     -
+     - 70,683.1 with the macros
+     - ``p20_vt_swap.rst``
    * - S32, S64
      - ``front_end`` synthesis at 32 and 64 entries, ``ext_queue`` of 16
      - synthesis
@@ -439,6 +450,6 @@ Pictures in this folder:
        die, SRAM outlines with names; ``make RUN_NAME=P13
        build/LEVEL/reports/route.png``)
    * - ``lab_top_route.png``
-     - P19, final GDS
-     - ``flow/route_image.py`` (``make RUN_NAME=P19
+     - P20, final GDS
+     - ``flow/route_image.py`` (``make RUN_NAME=P20
        build/lab_top/reports/route.png``)

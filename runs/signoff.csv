@@ -37,8 +37,8 @@ lab_top,exceptions,8
 lab_top,hold_slack_ns,0.003057
 lab_top,max_delays_ns,1.111
 lab_top,period_ns,1.111
-lab_top,power_mw,242.924
-lab_top,setup_slack_ns,-0.013827
+lab_top,power_mw,242.925
+lab_top,setup_slack_ns,0.010866
 lab_top,synth_cells,37642
 lab_top,timed_endpoints,43705
 lab_top,wire_length_um,436106

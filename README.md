@@ -12,9 +12,9 @@ clock, with 875 MHz PHY word clocks and a 100 MHz management clock, as a top
 level `lab_top` with two hardened partitions, `front_end` (once) and
 `bank_slice` (four times), 21 SRAM macros and two black-box PHY macros.
 
-![lab_top routed, run P19](runs/lab_top_route.png)
+![lab_top routed, run P20](runs/lab_top_route.png)
 
-`lab_top` routed in run P19 (commit `cf2c180`), drawn from its final GDS:
+`lab_top` routed in run P20 (commit `73e6a60`), drawn from its final GDS:
 RX PHY west, `front_end` column, bank rows north and south of the spine
 band, reorder-buffer macros and TX PHY east. The routed partitions of P13
 are in runs/bank_slice_route.png and runs/front_end_route.png; those of
@@ -22,14 +22,15 @@ P19 are the same databases by content.
 
 **Not signed off.** Release 1.0 is the tagged commit `v1.0`
 (runs/release_1.0.rst). Run P19 (runs/p19_clean_rebuild.rst) rebuilt every
-level from RTL in an empty build folder and ran the sign-off command at
-every level. Both partitions give SIGNOFF PASS. The top passes every check
-but setup: 53 endpoints miss by up to 13.8 ps at SS, all on paths from the
-`mem_req_ready` input to the request queue of `u_mem_slice`. Hold
-(+3.1 ps), the clock checks, the electrical limits and the IR drop (1.399%
-against 1.7%) pass at the top. Flat timing, the comparison of flat timing
-with the partitions' views and two clock reports remain open. Every miss
-stands in `signoff/pending` with its figure and cause.
+level from RTL in an empty build folder, and both partitions give SIGNOFF
+PASS on it. Run P20 (runs/p20_vt_swap.rst) added a threshold-voltage swap
+on the top's routed database, and the top gives SIGNOFF PASS on it (setup
++10.9 ps at SS, hold +3.1 ps at FF). Flat timing passes. Three of the
+project's own checks remain open: the clock report at the top (rx_clk) and
+at `front_end` (registers about their mean against 30 ps), the comparison
+of flat timing with the partitions' views, and the top's hand-off. Every
+miss stands in `signoff/pending` with its figure and cause. P20 has not
+been rebuilt from an empty build folder.
 
 Since P16 the top's core_clk trunk climbs in the plain channel between the
 bank columns, the tree stage delays registers that come out early under
@@ -42,16 +43,17 @@ positions).
 
 Figures come from the sign-off command on the final layouts of run P19
 (commit `cf2c180`; the partitions' databases equal those of P13 by
-content), unless the row names another run. Setup is at SS (0.63 V, 100 C)
+content) and, for the top, of run P20 (commit `73e6a60`), unless the row
+names another run. Setup is at SS (0.63 V, 100 C)
 with 5% OCV, hold at FF, unless the row says otherwise.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 900 MHz, WNS >= 0 | bank_slice +12.8 ps, front_end +3.3 ps; top -13.8 ps (`mem_req_ready` to `u_mem_slice` request registers, 53 endpoints) | P19 |
-| hold at FF | WNS >= 0 | bank_slice +2.7 ps, front_end +3.2 ps, top +3.1 ps | P19 |
-| flat setup and hold, both modes, extracted | met | FLAT FAIL: func setup -16.3 ps at SS (60 endpoints, the `mem_req_ready` paths); hold met in both modes (+2.7 ps at FF); PHY paths met | P19 |
-| top clock, port registers about their mean | 55.6 ps (sign-off) | pass for core_clk, rx_clk and tx_clk at SS, TT and FF | P19 |
-| top clock, registers about their mean | 30 ps (clock report) | tree database passes at SS and FF (core_clk -12.0 to +14.2 ps, rx_clk -21.9 to +28.0 ps); the routed top fails (core_clk -38.9 to +127.8 ps at SS), where the flow's own timing gives 629.5 to 671.4 ps for every core_clk register | P19 |
+| core clock, setup at SS | 900 MHz, WNS >= 0 | bank_slice +12.8 ps, front_end +3.3 ps, top +10.9 ps | P19, P20 |
+| hold at FF | WNS >= 0 | bank_slice +2.7 ps, front_end +3.2 ps, top +3.1 ps | P19, P20 |
+| flat setup and hold, both modes, extracted | met | FLAT PASS: func setup +8.4 ps at SS, hold +2.7 ps at FF; PHY paths met | P20 |
+| top clock, port registers about their mean | 55.6 ps (sign-off) | pass for core_clk, rx_clk and tx_clk at SS, TT and FF | P20 |
+| top clock, registers about their mean | 30 ps (clock report) | routed top: core_clk -24.3 to +17.6 ps at SS, pass; rx_clk -22.8 to +87.7 ps at SS, fail (one register behind the ECO's slew buffer at +87.7 ps, gated rx_fifo leaves at about +45 ps) | P20 |
 | placed cells, all levels | about 107,000 | bank_slice 13,418 each, front_end 27,761 (clock, hold and fill aside: see doc/plan.rst) | P8 |
 | synthesized cells | bank_slice about 18,000, front_end about 22,000, top about 13,000 | 11,127, 22,615 | P13 |
 | utilization at floorplan | bank_slice 52%, front_end 54% | 51.9%, 53.8% | P3 |
@@ -126,19 +128,19 @@ Verilator, Icarus Verilog, KLayout, Python 3, and rumur (Debian package, for
 |---|---|
 | `signoff`, `bank_slice` (run P19) | **SIGNOFF PASS**, 29 checks; the same final database as P13 and the release run by content |
 | `signoff`, `front_end` (run P19) | **SIGNOFF PASS**, 29 checks; the same final database as P13 and the release run by content |
-| `signoff`, `lab_top` (run P19) | **SIGNOFF OPEN** on `slack` alone (setup -13.8 ps at SS, 53 endpoints); `clocks`, `electrical` and `ir` pass, which missed in P16 (figures in runs/p19_clean_rebuild.rst and `signoff/pending`). Release 1.0 (run P15): SIGNOFF OPEN on slack, clocks, electrical and ir |
+| `signoff`, `lab_top` (run P20) | **SIGNOFF PASS**, 30 checks (setup +10.9 ps at SS, hold +3.1 ps at FF). P19: SIGNOFF OPEN on `slack` alone (setup -13.8 ps at SS). Release 1.0 (run P15): SIGNOFF OPEN on slack, clocks, electrical and ir |
 | `signoff` mutants, `lab_top` | pass on the RTL: 29 of 30 caught over all modules (at least 26) and 20 of 20 in control logic (at least 14). The survivor, the write clock of one write-buffer macro inverted, cannot change a port (integration notes, Known weaknesses). |
 | coverage | 100% of lines and branches at every level; in CI |
 | planted faults (`signoff/faults.toml`) | 9 of 9 caught; `tx_ready_margin` (`tx_ready` with two entries free) is caught only by `test=backpressure`, whose slower `tx_clk` fills `tx_fifo` to its last entry |
 | hand-off views (`make handoff-LEVEL`) | built and checked from the final databases of P19 for both partitions; the top's stops in `flow/views.tcl`, whose input-check step sets an input delay on every input and meets the reference-pin input delay that the port budgets give `reg_addr[0]` (OpenSTA cannot replace it), so the top's hand-off of P15 is the last one built |
 | floorplan and scan settings (`make check-floorplan`) | release run: pass at every level (top 67,020 checks); fails on the bad database of `scripts/make_bad_floorplan.tcl` |
-| keep-outs and strap rule, routed top (`make check-routed`) | pass on the final top of P19 (67,585 checks), as on P16 and P15; fails on the planted wire and cell of `scripts/make_bad_routed.tcl` |
-| clock report (`make clock-report-LEVEL`) | release run: `front_end` passes; `bank_slice` fails at SS (one SRAM 52.3 ps before the register mean against 50 ps, as in P8 and P13); the top's tree database of P19 passes at SS and FF (core_clk -12.0 to +14.2 ps, rx_clk -21.9 to +28.0 ps, partitions -14.7 to +7.0 ps); the routed top of P19 fails (core_clk -38.9 to +127.8 ps about their mean at SS, `u_front_end` +124.6 ps), while the flow's own timing of the same database puts every core_clk register within 629.5 to 671.4 ps; the difference is not explained |
-| four-state run after reset (`make xcheck-LEVEL`) | pass on the final netlists of P19 at the top (795 core cycles and 7 register accesses, every handshake known) and of the release run at every level; pass on the RTL; fails on a planted unknown |
-| scan shift through every chain (`make scan-shift-LEVEL`) | pass on the final netlists of P19 at the top (9 chains, 9,867 shifts) and of the release run at every level; fails on a cut chain |
+| keep-outs and strap rule, routed top (`make check-routed`) | pass on the final top of P20 (67,585 checks), as on P19, P16 and P15; fails on the planted wire and cell of `scripts/make_bad_routed.tcl` |
+| clock report (`make clock-report-LEVEL`) | on the final databases, with the routed wires read back as SPEF since commit `aa34b53` (before it, routed nets were timed without wire): `bank_slice` passes (P19); `front_end` fails at SS (core_clk -31.0 to +34.6 ps about the mean against 30 ps) and passes at FF (P19); the top fails on rx_clk (-22.8 to +87.7 ps at SS, -16.1 to +49.5 ps at FF) and passes on core_clk, tx_clk, mgmt_clk, SRAMs, PHYs and partitions (P20); the top's tree database of P19 passes at SS and FF |
+| four-state run after reset (`make xcheck-LEVEL`) | pass on the final netlists of P20 at the top (795 core cycles and 7 register accesses, every handshake known) and of the release run at every level; pass on the RTL; fails on a planted unknown |
+| scan shift through every chain (`make scan-shift-LEVEL`) | pass on the final netlists of P20 at the top (9 chains, 9,867 shifts) and of the release run at every level; fails on a cut chain |
 | bump feed points (`make power-sources`) | every bump lands on an M9 strap of its rail, three of each rail over each PHY, and each pad feeds every strap of its rail under it at points 2 um apart; the committed file comes from the grid of run P19 (the same grid as P10); fails on a grid with a strap removed |
-| flat timing (`make flat-timing`) | FLAT FAIL on P19: func setup -16.3 ps at SS (60 endpoints, 347.4 ps in all), hold met in both modes, PHY paths met, nothing unannotated (P16: -22.5 ps and -4.3 ps); fails on a partition without parasitics |
-| flat against the partitions' views (`make flat-compare`) | COMPARE FAIL on P19: optimistic by up to 13.6 ps at 41 pins for setup at SS, none at FF (P16: 34 pins, up to 16.3 ps); `make flat-compare-bad` (bank outputs 40% faster) is caught |
+| flat timing (`make flat-timing`) | FLAT PASS on P20: func setup +8.4 ps at SS, hold +2.7 ps at FF, PHY paths met, nothing unannotated (P19: setup -16.3 ps); fails on a partition without parasitics |
+| flat against the partitions' views (`make flat-compare`) | COMPARE FAIL on P20: optimistic by up to 13.6 ps at 41 pins for setup at SS, every one with over 500 ps of slack, none at FF (P16: 34 pins, up to 16.3 ps); `make flat-compare-bad` (bank outputs 40% faster) is caught |
 | Murphi models (`make model`) | no error, liveness proved, 87 s |
 
 Known weaknesses: the latency figure of 16 uses the bench's rule of counting
