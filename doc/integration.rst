@@ -1081,9 +1081,11 @@ Known weaknesses
 The block is not signed off. Release 1.0 delivers the final databases of
 run P13 for ``bank_slice`` and ``front_end``, which give SIGNOFF PASS, and of
 run P15 for ``lab_top``, which does not. Run P19 has since rebuilt every
-level (the partitions equal those of P13 by content), and the figures below
-are those of its final top unless marked. The open items stand in
-``signoff/pending`` with their figures.
+level (the partitions equal those of P13 by content), and run P20 added a
+threshold-voltage swap on the top's routed database, on which the top gives
+SIGNOFF PASS and flat timing passes. The figures below are those of the
+final top of P20 unless marked. The open items stand in ``signoff/pending``
+with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -1091,13 +1093,13 @@ are those of its final top unless marked. The open items stand in
    * - item
      - state
    * - top setup
-     - setup -13.8 ps at SS at 53 endpoints, all on paths from the
-       ``mem_req_ready`` input (500 ps external budget) to the request
-       queue of ``u_mem_slice``; hold +3.1 ps at FF
+     - met with +10.9 ps at SS. The paths from the ``mem_req_ready`` input
+       (500 ps external budget) to the request queue of ``u_mem_slice``
+       are the closest, and 28 of their cells are SLVT
+       (``build/lab_top/5_5_vt.swaps``); hold +3.1 ps at FF
    * - flat timing
-     - FLAT FAIL: ``func`` setup -16.3 ps at SS (60 endpoints, the same
-       paths); hold is met in both modes (+2.7 ps at FF), and the PHY
-       paths are met (hold at least +4.9 ps)
+     - met: ``func`` setup +8.4 ps at SS, hold +2.7 ps at FF, PHY paths
+       met (hold at least +4.9 ps)
    * - partition views against flat timing
      - views written by the present ``flow/views.tcl`` are optimistic by up
        to 13.6 ps for setup at 41 partition pins, and by none for hold,
@@ -1105,13 +1107,13 @@ are those of its final top unless marked. The open items stand in
        Partition views against flat timing)
    * - top clocks
      - sign-off's port-register skew and clock slew pass. The clock report
-       on the routed top fails (core_clk registers -38.9 to +127.8 ps about
-       their mean at SS), where the flow's own timing of the same database
-       puts every core_clk register within 629.5 to 671.4 ps; the tree
-       database passes
-   * - ``bank_slice`` clock report
-     - one SRAM clocked 52.3 ps before the register mean against 50 ps at
-       SS (runs P8 and P13)
+       on the routed top fails on rx_clk (registers -22.8 to +87.7 ps about
+       their mean at SS against 30 ps): ``u_rx_fifo.paused_by_flush`` sits
+       behind a buffer of the ECO's clock-slew step, and the rx_fifo entry
+       registers on gated leaves come at about +45 ps
+   * - ``front_end`` clock report
+     - core_clk registers -31.0 to +34.6 ps about their mean at SS against
+       30 ps on the routed database (run P19); FF passes
    * - top mutants
      - the check passes with 29 of 30 caught. The survivor inverts the
        write clock of ``u_write_buffer.u_high``. Its write inputs come from
