@@ -121,24 +121,24 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# views of the partitions for the top, each corner in a session of its own
+# views of the partitions for the top, each corner in a session of its own; $(2) is the script
 define view_rules
 $(BUILD_DIR)/$(1)/hash/views.inputs: FORCE
 	@mkdir -p $$(@D)
-	@{ echo $(VIEW_STAGE); sha256sum flow/views.tcl flow/common.tcl flow/levels/$(1).tcl constraints/$(1).sdc; } | sha256sum > $$@.new
+	@{ echo $(VIEW_STAGE); sha256sum $(2) flow/common.tcl flow/levels/$(1).tcl constraints/$(1).sdc; } | sha256sum > $$@.new
 	@cmp -s $$@.new $$@ && rm -f $$@.new || mv $$@.new $$@
 
 $(BUILD_DIR)/$(1)/views/$(1).lef $(foreach corner,ss tt ff,$(BUILD_DIR)/$(1)/views/$(1)_$(corner).lib $(BUILD_DIR)/$(1)/views/$(1)_$(corner)_insertion.txt) &: $(BUILD_DIR)/$(1)/hash/views.inputs $(BUILD_DIR)/$(1)/hash/$(VIEW_STAGE).odb.content
 	@mkdir -p $(BUILD_DIR)/$(1)/views $(BUILD_DIR)/$(1)/logs
 	for corner in SS TT FF; do \
-	  LEVEL=$(1) CORNER=$$$$corner VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/views_$$$$corner.log flow/views.tcl > /dev/null || exit 1; \
+	  LEVEL=$(1) CORNER=$$$$corner VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) -log $(BUILD_DIR)/$(1)/logs/views_$$$$corner.log $(2) > /dev/null || exit 1; \
 	done
 endef
 
-$(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
+$(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition),flow/views.tcl)))
 
-# the top's own views, for the hand-off only
-$(eval $(call view_rules,lab_top))
+# the top's own views, for the hand-off only, with each input's checks against its own clocks
+$(eval $(call view_rules,lab_top,flow/views_top.tcl))
 
 # hand-off of each level from its final routed database, into build/LEVEL/handoff
 HANDOFF ?= handoff

@@ -788,9 +788,10 @@ that it builds is committed.
    * - Liberty
      - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - one OpenROAD session per corner with only that corner loaded, from the
-       SDC in its ``views`` mode, which sets no driving cell and no load,
-       with checks tabled over the input transition (see Partition views
-       against flat timing)
+       SDC in its ``views`` mode. A partition's SDC sets no driving cell and
+       no load there, and its checks are tabled over the input transition
+       (see Partition views against flat timing). The top's are described
+       under Top views.
    * - insertion delay
      - ``LEVEL_ss_insertion.txt`` and so on
      - the register mean behind ``core_clk`` at that corner
@@ -817,6 +818,52 @@ them. The hand-off requires ``VIEW_STAGE=6_final``. The SDC written for
 each mode states every port budget against a register clock pin by name, so
 it needs none of the sign-off's procedures, but it belongs to the netlist of
 the same run.
+
+Top views
+---------
+
+``flow/views_top.tcl`` writes the Liberty of ``lab_top``. Each check and
+each output arc is related to the clock of the registers behind its port, as
+``write_timing_model`` finds them. The north interface is timed against
+``core_clk``, the register port against ``mgmt_clk``, each ``scan_in`` and
+``scan_out`` against the clock of its chain, and ``scan_en`` and
+``test_mode`` against all four clocks. ``test_mode`` also has combinational
+arcs to ``mem_req_valid``, ``mem_rsp_ready`` and ``reg_ack``. The resets
+have setup arcs to their own clocks with the command's figures, and
+``reg_wdata[10:0]``, which the register port does not use, have none.
+
+The SDC's ``views`` mode keeps the ``BUFx4_ASAP7_75t_R`` driving cell on the
+data inputs, so each check is a single value at that driver's edge. The
+clock ports have no driver there, because its delay would enter every arc.
+They get the edge that the driver gives them in sign-off instead, 16, 11 and
+8 ps at SS, TT and FF for ``core_clk``, ``rx_clk`` and ``tx_clk``, and 100,
+64 and 42 ps for ``mgmt_clk``, whose port net is about 22 fF. The insertion
+file holds the ``core_clk`` register mean at that edge.
+
+Each check is moved by the slack that its input loses under the SDC's
+derates, with the input launched at its own clock's port, as for the
+partitions. Each output arc is moved so that it gives the timer's underated
+arrival from the registers at the pin's own capacitance plus the SDC's 10
+fF. This is the late arrival at SS and TT and the early one at FF. The pin's
+capacitance is the wire inside to the output buffer, up to 22 fF on
+``mem_req_wdata``, and OpenSTA counts it in the load of the net. Each
+clock's minimum and maximum clock tree path is the earliest and latest
+underated arrival at the top's own registers, 620.3 and 677.1 ps for
+``core_clk`` at SS. A timer with ideal clocks subtracts these paths from the
+arcs. The command's own figures stopped at the partitions' clock pins and
+read 417.7 ps as the minimum and 355.9 ps as the maximum.
+
+The views of run P19 were checked against the top's own timing on the same
+database, with the port budgets at their reference registers and the same
+clock edges. For every ``mem_*`` and ``reg_*`` input check and every
+register arc of those outputs, the slack that the view gives under the
+budget equals the top's within 0.2 ps, setup at SS and hold at FF. The
+tightest is the setup of ``mem_req_ready`` at -13.5 ps. In the sign-off's
+``func`` mode the clock ports are driven through the driving cell, which
+moves the reference registers' clock, and the slacks then differ by 1.0 to
+3.0 ps on the north interface and 8.1 to 24.2 ps on the register port. The
+``reg_ack`` setup figure is not comparable, because its worst path in the
+top starts at ``test_mode``. The TT view was not compared.
 
 Partition views against flat timing
 ===================================
