@@ -1185,5 +1185,5 @@ with their figures.
    * - SPEF corners
      - one extraction serves SS, TT and FF
    * - top Liberty
-     - written from the final top of P19 and read by the hand-off check
+     - written from the final top of P20 and read by the hand-off check
        only; no design above the top has been timed with it

@@ -132,7 +132,7 @@ Verilator, Icarus Verilog, KLayout, Python 3, and rumur (Debian package, for
 | `signoff` mutants, `lab_top` | pass on the RTL: 29 of 30 caught over all modules (at least 26) and 20 of 20 in control logic (at least 14). The survivor, the write clock of one write-buffer macro inverted, cannot change a port (integration notes, Known weaknesses). |
 | coverage | 100% of lines and branches at every level; in CI |
 | planted faults (`signoff/faults.toml`) | 9 of 9 caught; `tx_ready_margin` (`tx_ready` with two entries free) is caught only by `test=backpressure`, whose slower `tx_clk` fills `tx_fifo` to its last entry |
-| hand-off views (`make handoff-LEVEL`) | built and checked from the final databases of P19 for both partitions; the top's stops in `flow/views.tcl`, whose input-check step sets an input delay on every input and meets the reference-pin input delay that the port budgets give `reg_addr[0]` (OpenSTA cannot replace it), so the top's hand-off of P15 is the last one built |
+| hand-off views (`make handoff-LEVEL`) | built and checked from the final databases of P19 for both partitions and of P20 for the top (whose views come from `flow/views_top.tcl`, see doc/integration.rst, Top views) |
 | floorplan and scan settings (`make check-floorplan`) | release run: pass at every level (top 67,020 checks); fails on the bad database of `scripts/make_bad_floorplan.tcl` |
 | keep-outs and strap rule, routed top (`make check-routed`) | pass on the final top of P20 (67,585 checks), as on P19, P16 and P15; fails on the planted wire and cell of `scripts/make_bad_routed.tcl` |
 | clock report (`make clock-report-LEVEL`) | on the final databases, with the routed wires read back as SPEF since commit `aa34b53` (before it, routed nets were timed without wire): `bank_slice` passes (P19); `front_end` fails at SS (core_clk -31.0 to +34.6 ps about the mean against 30 ps) and passes at FF (P19); the top fails on rx_clk (-22.8 to +87.7 ps at SS, -16.1 to +49.5 ps at FF) and passes on core_clk, tx_clk, mgmt_clk, SRAMs, PHYs and partitions (P20); the top's tree database of P19 passes at SS and FF |
