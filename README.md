@@ -25,10 +25,11 @@ P19 are the same databases by content.
 level from RTL in an empty build folder, and both partitions give SIGNOFF
 PASS on it. Run P20 (runs/p20_vt_swap.rst) added a threshold-voltage swap
 on the top's routed database, and the top gives SIGNOFF PASS on it (setup
-+10.9 ps at SS, hold +3.1 ps at FF). Flat timing passes. Three of the
-project's own checks remain open: the clock report at the top (rx_clk) and
-at `front_end` (registers about their mean against 30 ps), the comparison
-of flat timing with the partitions' views, and the top's hand-off. Every
++10.9 ps at SS, hold +3.1 ps at FF). Flat timing passes, and the top's
+hand-off is built and checked. Two of the project's own checks remain
+open: the clock report at the top (rx_clk) and at `front_end` (registers
+about their mean against 30 ps), and the comparison of flat timing with
+the partitions' views. Every
 miss stands in `signoff/pending` with its figure and cause. P20 has not
 been rebuilt from an empty build folder.
 
