@@ -407,6 +407,17 @@ clock tree on. Area is the standard-cell area.
      -
      - 70,683.1 with the macros
      - ``p20_vt_swap.rst``
+   * - P21
+     - ``lab_top`` from its floorplan on partition views with output arcs taken at the pin and the clock tap's delay moved out (not in the main line)
+     - final GDS, sign-off (SIGNOFF FAIL on one port's slew, and levels)
+     - +10.6 (extracted; sign-off +4.1)
+     - 0
+     - +3.3 at FF (sign-off +3.3)
+     - 0
+     - 0 router violations
+     -
+     - not kept
+     - ``p21_partition_views.rst``
    * - S32, S64
      - ``front_end`` synthesis at 32 and 64 entries, ``ext_queue`` of 16
      - synthesis
