@@ -864,9 +864,10 @@ Writing the views
 
 ``flow/views.tcl`` writes each view with ``write_timing_model`` and then
 reworks its checks and output arcs, because the command alone gives views
-that are optimistic against flat timing. Three properties of the command
-were read from the figures that it wrote, against ``report_checks`` on the
-same database:
+that are optimistic against flat timing. The first three of the following
+properties of the command were read from the figures that it wrote, against
+``report_checks`` on the same database, and the last two from
+``make flat-compare`` on the top and partitions of run P19:
 
 1. It sets the SDC's derates aside. A setup or hold check at an input is
    the underated difference between the data path and the clock path
@@ -886,24 +887,41 @@ same database:
    arc. The arc is also the late arrival, while the top's hold check needs
    the early one, which the lower bound of the cells' input capacitance
    makes about 3% faster at the same corner.
+4. The table of an output arc puts the top's load on the partition's
+   driver. Where the driver sits behind a long wire inside the partition,
+   flat timing sees that load through the wire's resistance, later and with
+   a slower edge. ``bank_slice`` drives ``free_slot[5]`` through 870 ohm,
+   and the top's buffer on that net switched 10.0 ps earlier on the view
+   than flat at SS (edge at the buffer's input 151 ps against 186 ps).
+5. The capacitance of the clock pin is the whole clock wire behind it. The
+   top times its tap buffer into that capacitance as one lumped load, where
+   flat the buffer sees the far part of the wire through its resistance
+   (1.9 kohm in ``front_end``). The ``front_end`` clock left the tap 5.5 ps
+   later on the view at SS, and setup at every ``front_end`` input gained
+   that much.
 
 The SDC therefore sets no driving cell and no load in its ``views`` mode,
 and ``flow/views.tcl`` does the following after the insertion delay has
 been measured:
 
-* The clock pin gets a transition of 20 ps at SS, 15 ps at TT and 10 ps at
-  FF, about the edge of the ``BUFx12`` tap buffer by which the top's tree
-  reaches each partition clock pin (18 to 29 ps at SS, 9 to 10 ps at FF on
-  the release top). Without it the registers inside are clocked some 6 ps
-  early at SS.
+* The clock pin is driven by a ``BUFx12`` cell, as the top's tap buffer
+  drives it, so the registers are clocked through the partition's clock
+  wire as they are flat. Every clocked arc and check is then moved back by
+  that cell's delay into the pin's capacitance as one lumped load, which
+  the top adds itself (11.2 ps for ``front_end`` and 5.0 ps for
+  ``bank_slice`` at SS). Before the clock tree the clock is ideal and
+  nothing is moved.
 * Every check becomes a table over the transition at the input pin (10,
   40, 160 and 320 ps, the top's slew limit). Each entry is the command's
   underated value moved by the slack that the pin loses under the
   partition's derates at that transition, with the inputs launched at the
   clock pin itself.
-* In the FF view every output arc is moved by the difference between the
-  pin's underated early and late arrivals. The SS and TT views keep the
-  underated late arrival, which the top derates by 1.05 for setup.
+* Each output arc and transition is taken at the pin itself, once for each
+  load of its table less the pin's own capacitance, with that load set on
+  the pin and the parasitics read again, so that the load sits behind the
+  partition's wire. The FF view takes the underated early arrival and edge.
+  The SS and TT views take the underated late ones, which the top derates
+  by 1.05 for setup.
 
 Results
 -------
@@ -1075,6 +1093,39 @@ SS were optimistic by more than 100 ps with output arcs 40% faster. On the
 present views and the top of P16 it passes as well: all 580 bank outputs of
 ``func`` SS are optimistic by 133.1 to 188.7 ps.
 
+Groups 2 and 3 are properties 4 and 5 under Writing the views, which the
+present ``flow/views.tcl`` corrects. Its views of the final partitions of
+run P19, timed with the final top of P19 (built on the earlier views), give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - pins
+     - lowest difference
+     - highest difference
+     - mean difference
+     - optimistic
+   * - ``func`` SS setup
+     - 2,103
+     - -3.8 (``u_bank3/free_valid``)
+     - 4.4 (``u_bank2/free_slot[5]``)
+     - -0.1
+     - 0
+   * - ``func`` FF hold
+     - 2,103
+     - -3.9 (``u_front_end/mem_credit``)
+     - 5.2 (``u_bank0/free_valid``)
+     - 0.0
+     - 0
+
+The earlier views of P19 gave -13.6 to 6.6 ps at SS with 41 pins optimistic,
+and -3.3 to 12.9 ps at FF. ``u_bank3/free_slot[5]`` went from -13.6 to
+-3.0 ps and ``u_front_end/cmd_data[211]`` from -5.6 to -0.3 ps. The
+``shift`` sessions give the same differences, and ``make flat-compare-bad``
+passes on these views with all 580 bank outputs of ``func`` SS optimistic
+by 134.6 to 182.2 ps.
+
 Known weaknesses
 ================
 
@@ -1099,10 +1150,11 @@ are those of its final top unless marked. The open items stand in
        paths); hold is met in both modes (+2.7 ps at FF), and the PHY
        paths are met (hold at least +4.9 ps)
    * - partition views against flat timing
-     - views written by the present ``flow/views.tcl`` are optimistic by up
-       to 13.6 ps for setup at 41 partition pins, and by none for hold,
-       where the top times the views' pins differently from flat (see
-       Partition views against flat timing)
+     - the views on which the top of P19 was built are optimistic by up
+       to 13.6 ps for setup at 41 partition pins, and by none for hold.
+       Views of the same partitions written by the present
+       ``flow/views.tcl`` are optimistic at no pin (see Partition views
+       against flat timing), and the top has not been rebuilt on them
    * - top clocks
      - sign-off's port-register skew and clock slew pass. The clock report
        on the routed top fails (core_clk registers -38.9 to +127.8 ps about

@@ -25,9 +25,10 @@ puts $file [format %.1f [mean_clock_arrival core_clk]]
 close $file
 
 # clock pin
-# the top ends its tree at each partition clock pin in a tap buffer, whose edge (about 20 ps at SS and 10 ps at
-# FF) slows the first buffers inside. Without it every register would be clocked a few ps early in the view.
-set_input_transition [dict get {SS 20 TT 15 FF 10} $corner] [get_ports core_clk]
+# the top ends its tree at each partition clock pin in a BUFx12 tap buffer, which drives the partition's clock
+# wire. The view is written with that buffer on the pin, and every clocked arc and check is moved back by the
+# buffer's delay into the pin's capacitance as one lumped load (see clock moves), which the top adds itself.
+set_driving_cell -lib_cell BUFx12_ASAP7_75t_L -pin Y [get_ports core_clk]
 
 # checks at the input pins
 # write_timing_model sets the SDC's derates aside and takes a single input slew, while the top derates only its
@@ -76,30 +77,77 @@ foreach object $data_inputs {
   }
 }
 
+write_timing_model -library_name $name $views/$name.lib
+
+set file [open $views/$name.lib]
+set lines [split [read $file] \n]
+close $file
+
 # output arcs
-# an output arc holds the underated late arrival, which the top derates itself. The FF view, which serves hold,
-# moves it to the early arrival, which the lower bound of the cells' input capacitance makes about 3% faster.
-if {$corner eq "FF"} {
+# write_timing_model moves the table of each output's internal driver to the pin's arrival, so the top times its
+# load as if it hung on that driver. Where the driver sits behind a long wire (up to 870 ohm in bank_slice), flat
+# timing sees the load through the wire, later and with a slower edge. Each arc and transition is therefore taken
+# at the pin itself, with the load of each table entry, less the pin's own capacitance, set on the pin. The
+# parasitics are read again for each load, because the timer reduces a net with the loads of its first timing.
+# The FF view, which serves hold, takes the early arrival and edge.
+set pin ""
+set type ""
+set loads {}
+foreach line $lines {
+  if {[regexp {^\s*(pin|bus)\("?([^")]+)"?\)} $line -> group pin]} {
+    set type ""
+  } elseif {[regexp {^\s*capacitance : ([0-9.]+)} $line -> capacitance]} {
+    set pin_capacitance($pin) $capacitance
+  } elseif {[regexp {timing_type : (\w+)} $line -> type]} {
+  } elseif {$type eq "rising_edge" && [regexp {^\s*index_1\("([^"]*)"\)} $line -> index]} {
+    dict set loads $pin [lmap load [split $index ,] {expr {max(0.0, [string trim $load] - $pin_capacitance($pin))}}]
+  }
+}
+set side [expr {$corner eq "FF" ? "min" : "max"}]
+for {set entry 0} {$entry < [llength [lindex [dict values $loads] 0]]} {incr entry} {
+  foreach port [all_outputs] {
+    if {[dict exists $loads [get_full_name $port]]} {
+      set_load [lindex [dict get $loads [get_full_name $port]] $entry] $port
+    }
+  }
+  if {$stage eq "6_final"} {
+    read_spef $build/6_final.spef
+  } else {
+    estimate_parasitics -placement
+  }
   foreach port [all_outputs] {
     set pin [sta::get_port_pin $port]
     foreach edge {rise fall} {
-      set early [get_property $pin arrival_min_$edge]
-      set late [get_property $pin arrival_max_$edge]
-      if {[string is double -strict $early] && [string is double -strict $late] && abs($late) < 1e6} {
-        dict set shifts [get_full_name $port] cell_$edge [expr {$early - $late}]
-      }
+      lappend measured([get_full_name $port],cell_$edge) [get_property $pin arrival_${side}_$edge]
+      lappend measured([get_full_name $port],${edge}_transition) [get_property $pin slew_${side}_$edge]
     }
   }
 }
 
-write_timing_model -library_name $name $views/$name.lib
+# clock moves
+# the top times the tap buffer into the clock pin's capacitance as one lumped load, where flat the buffer sees
+# the far part of the wire through its resistance (1.9 kohm in front_end) and is faster. A net load takes
+# precedence over the net's parasitics, which gives the lumped load. Before the clock tree the clock is ideal
+# and nothing is moved.
+set clock_move 0.0
+if {[info exists ::clock_tree_built]} {
+  set clock_net [get_nets core_clk]
+  set_load [sta::format_capacitance [$clock_net wire_capacitance [sta::cmd_scene] max] 4] $clock_net
+  set clock_loads [$clock_net pin_iterator]
+  while {[$clock_loads has_next]} {
+    set load [$clock_loads next]
+    if {$load ne [sta::get_port_pin [get_ports core_clk]]} {
+      set clock_move [expr {min($clock_move, -[get_property $load arrival_max_rise])}]
+    }
+  }
+  $clock_loads finish
+}
+puts [format "clock move %.2f ps" $clock_move]
 
-# shifts into the written view
-set file [open $views/$name.lib]
-set lines [split [read $file] \n]
-close $file
+# moves into the written view
 set file [open $views/$name.lib w]
 set pin ""
+set type ""
 set table ""
 foreach line $lines {
   if {[regexp {^(\s*)lu_table_template\(template_1\)} $line -> indent]} {
@@ -119,22 +167,28 @@ foreach line $lines {
       set line "$indent  index_1(\"[join $check_slews {, }]\");"
     }
   } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
-    if {$type ne "rising_edge"} {
-      set table ""
+  } elseif {[regexp {^(\s*values\(")([^"]*)(".*)$} $line -> head numbers tail]} {
+    set numbers [lmap number [split $numbers ,] {string trim $number}]
+    set moves {}
+    if {$type eq "rising_edge" && [info exists measured($pin,$table)]} {
+      set numbers $measured($pin,$table)
+      set moves [expr {[string match cell_* $table] ? $clock_move : 0.0}]
+    } elseif {$type in {setup_rising hold_rising}} {
+      set clock [expr {$type eq "setup_rising" ? -$clock_move : $clock_move}]
+      set moves $clock
+      if {[dict exists $shifts $pin $table]} {
+        set moves [lmap move [dict get $shifts $pin $table] {expr {$move + $clock}}]
+        set numbers [lrepeat [llength $moves] $numbers]
+      }
+    } elseif {$type in {min_clock_tree_path max_clock_tree_path}} {
+      set moves $clock_move
     }
-  } elseif {[regexp {^(\s*values\(")([^"]*)(".*)$} $line -> head numbers tail] && [dict exists $shifts $pin $table]} {
-    set moves [dict get $shifts $pin $table]
-    set numbers [split $numbers ,]
-    if {[llength $numbers] == 1} {
-      set numbers [lrepeat [llength $moves] $numbers]
-    } else {
-      set moves [lrepeat [llength $numbers] $moves]
+    if {[llength $moves]} {
+      if {[llength $moves] == 1} {
+        set moves [lrepeat [llength $numbers] $moves]
+      }
+      set line $head[join [lmap number $numbers move $moves {format %.5f [expr {$number + $move}]}] {, }]$tail
     }
-    set moved {}
-    foreach number $numbers move $moves {
-      lappend moved [format %.5f [expr {[string trim $number] + $move}]]
-    }
-    set line $head[join $moved {, }]$tail
   }
   puts $file $line
 }
