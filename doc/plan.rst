@@ -96,9 +96,28 @@ series. The tree builder balances the ungated registers against those behind
 clock gates by a chain of delay buffers at the root, and the flow takes
 buffers out of that chain while the ungated registers are more than 15 ps
 after the mean. The SRAM clock pin carries about 50 fF, so it is never hung
-on a register leaf directly. ``make clock-report-LEVEL`` measures insertion
+on a register leaf directly. A register more than 40 um from its leaf
+buffer moves to the nearest leaf that is at most half as far, on its own
+branch when it is behind a clock gate and anywhere on its clock's ungated
+tree otherwise. ``make clock-report-LEVEL`` measures insertion
 and skew at each corner, and holds registers within 30 ps of their mean and
 SRAM, PHY and partition registers within 50 ps of it.
+
+The routed clock does not keep the tree stage's balance. Leaf nets are
+routed mostly on M2 and M3 and the upper nets on M4 and M5, at 27 to 65
+ohm/um with their vias against the 19 ohm/um of the M5 estimate, and 1.1 to
+1.4 times their half perimeter. Branches with long nets come out later and
+delay chains earlier. On the routed ``front_end`` of run P19 the registers
+moved 7.3 ps rms against their mean from the tree stage's figure, and a
+global route of the tree database predicted them hardly better (6.9 ps rms).
+The partitions' ECO stage therefore corrects the tree on the extracted wires
+at SS before timing repair. The highest delay buffer of the tree builder
+whose registers lie on average more than 15 ps after their clock's mean, and
+all after it, is taken out when its earliest register then stays within 25
+ps of the mean. The highest tree cell whose registers lie on average more
+than 20 ps before the mean, and all more than 10 ps before it, gets a
+``BUFx4`` ahead of its clock pin. Any such change sends the partition
+through the ECO's detailed route.
 
 At the top, each clock runs from its port on a trunk of ``BUFx12``
 buffers placed by script (``flow/clock_trunk.tcl``) along named lines of

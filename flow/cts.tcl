@@ -87,52 +87,6 @@ if {[info exists clock_trunks]} {
     -repair_clock_nets
 }
 
-# sink clustering left a front_end register 82 um from its leaf buffer, whose clock slew then missed the limit at TT.
-# A register more than 40 um from its leaf buffer moves to the nearest leaf of the same branch, if that is at
-# least twice as close.
-set far [ord::microns_to_dbu 40.0]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match *DFF* $master] && ![string match SDF* $master]} continue
-  set clock_pin [$inst findITerm CLK]
-  set leaf [$clock_pin getNet]
-  if {$leaf eq "NULL" || [set driver [$leaf getFirstOutput]] eq "NULL"} continue
-  set driver [$driver getInst]
-  if {![string match BUF* [[$driver getMaster] getName]]} continue
-  lassign [$inst getLocation] x y
-  lassign [$driver getLocation] driver_x driver_y
-  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-  if {$distance <= $far} continue
-  set best ""
-  set best_distance $distance
-  foreach iterm [[[$driver findITerm A] getNet] getITerms] {
-    set sibling [$iterm getInst]
-    if {[$iterm isOutputSignal] || $sibling eq $driver || ![string match BUF* [[$sibling getMaster] getName]]} continue
-    set output [[$sibling getFirstOutput] getNet]
-    if {$output eq "NULL"} continue
-    lassign [$sibling getLocation] sibling_x sibling_y
-    set sibling_distance [expr {abs($x - $sibling_x) + abs($y - $sibling_y)}]
-    if {$sibling_distance < $best_distance} {
-      set best $output
-      set best_distance $sibling_distance
-    }
-  }
-  if {$best ne "" && 2 * $best_distance <= $distance} {
-    $clock_pin disconnect
-    $clock_pin connect $best
-    puts [format "%s moved from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$leaf getName] \
-      [ord::dbu_to_microns $distance] [$best getName] [ord::dbu_to_microns $best_distance]]
-  }
-}
-
-# the SS arrival of a clock at a pin, in ps
-proc pin_arrival {name} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[get_pins $name] vertices] 0]
-  set times [::clock_arrival::at_vertex $vertex rise]
-  return [sta::time_sta_ui [dict get [lindex [dict values $times] 0] SS]]
-}
-
 # leaf nets of the ungated register tree below a net
 proc register_leaves {net} {
   set leaves {}
@@ -154,6 +108,83 @@ proc register_leaves {net} {
     lappend leaves $net
   }
   return $leaves
+}
+
+# the clock port's net above a net through buffers alone, or NULL behind a clock gate
+proc ungated_root {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return NULL
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# sink clustering left a front_end register 82 um from its leaf buffer, whose clock slew then missed the limit at TT.
+# A register more than 40 um from its leaf buffer moves to the nearest register leaf, if that is at least twice as
+# close. A register behind a clock gate stays on its branch, any other may take any leaf of its clock that is
+# behind no gate. On the top of run P19 u_rx_fifo.paused_by_flush stayed 92 um from its leaf on the south strip,
+# because its branch had no nearer leaf, whereas a leaf of the RX column stood 19 um from it. The ECO's slew repair
+# then put four buffers ahead of it, and it came 87.7 ps after the rx_clk register mean at SS.
+set far [ord::microns_to_dbu 40.0]
+set root_leaves {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match *DFF* $master] && ![string match SDF* $master]} continue
+  set clock_pin [$inst findITerm CLK]
+  set leaf [$clock_pin getNet]
+  if {$leaf eq "NULL" || [set driver [$leaf getFirstOutput]] eq "NULL"} continue
+  set driver [$driver getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] driver_x driver_y
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  if {$distance <= $far} continue
+  set best ""
+  set best_distance $distance
+  set root [ungated_root $leaf]
+  if {$root eq "NULL"} {
+    set candidates {}
+    foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+      set sibling [$iterm getInst]
+      if {[$iterm isOutputSignal] || $sibling eq $driver || ![string match BUF* [[$sibling getMaster] getName]]} continue
+      set output [[$sibling getFirstOutput] getNet]
+      if {$output ne "NULL"} {
+        lappend candidates $output
+      }
+    }
+  } else {
+    if {![dict exists $root_leaves $root]} {
+      dict set root_leaves $root [register_leaves $root]
+    }
+    set candidates [dict get $root_leaves $root]
+  }
+  foreach output $candidates {
+    if {$output eq $leaf} continue
+    set sibling [[$output getFirstOutput] getInst]
+    lassign [$sibling getLocation] sibling_x sibling_y
+    set sibling_distance [expr {abs($x - $sibling_x) + abs($y - $sibling_y)}]
+    if {$sibling_distance < $best_distance} {
+      set best $output
+      set best_distance $sibling_distance
+    }
+  }
+  if {$best ne "" && 2 * $best_distance <= $distance} {
+    $clock_pin disconnect
+    $clock_pin connect $best
+    puts [format "%s moved from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$leaf getName] \
+      [ord::dbu_to_microns $distance] [$best getName] [ord::dbu_to_microns $best_distance]]
+  }
+}
+
+# the SS arrival of a clock at a pin, in ps
+proc pin_arrival {name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $name] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  return [sta::time_sta_ui [dict get [lindex [dict values $times] 0] SS]]
 }
 
 # tree nets from the register leaf nearest a point up to the root
