@@ -42,13 +42,22 @@ if {$level eq "lab_top"} {
   }
 
   # output port buffers
-  # a port net named after its port is that port in the written netlist, so the logic moves to a net of its own
+  # a port net named after its port is that port in the written netlist, so the logic moves to a net of its own.
+  # A buffer of timing-driven placement that drives the port counts as its port buffer only within 10 um of the
+  # pin: in run P21 such a BUFx2 stood 123 um from mem_req_wdata[40], no port buffer was added, and the port's slew
+  # came out at 380.6 ps at SS on the routed wire, where the electrical repair sees only the driver's 246 ps.
+  set port_reach [ord::microns_to_dbu 10.0]
   foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT"} continue
     set net [$bterm getNet]
     if {[$net isDoNotTouch]} continue
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    if {$driver eq "NULL"} continue
+    if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lassign [$bterm getFirstPinLocation] found x y
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $port_reach} continue
+    }
     set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ${name}_output_buffer]
     set inside [odb::dbNet_create $block ${name}_output]
