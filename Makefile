@@ -72,10 +72,10 @@ $(call stage_rules,$(1),place,flow/place.tcl,3_3_place.odb,3_2_scan_stitch.odb,$
 $(call stage_rules,$(1),cts,flow/cts.tcl,4_1_cts.odb,3_3_place.odb,$(if $(filter lab_top,$(1)),flow/clock_trunk.tcl) $(call top_inputs,$(1)),$(run_openroad))
 $(call stage_rules,$(1),route,flow/route.tcl,5_2_route.odb,4_1_cts.odb,$(call top_inputs,$(1)),$(run_openroad))
 $(if $(filter lab_top,$(1)),$(call stage_rules,$(1),extract,flow/extract.tcl,5_2_route.spef,5_2_route.odb,,$(run_openroad)))
-$(call stage_rules,$(1),eco,$(if $(filter lab_top,$(1)),flow/eco_top.tcl,flow/eco.tcl),5_3_eco.odb,5_2_route.odb,$(if $(filter lab_top,$(1)),$(BUILD_DIR)/$(1)/5_2_route.spef) $(call top_inputs,$(1)),$(run_openroad))
+$(call stage_rules,$(1),eco,$(if $(filter lab_top,$(1)),flow/eco_top.tcl,flow/eco.tcl),5_3_eco.odb,5_2_route.odb,$(if $(filter lab_top,$(1)),$(BUILD_DIR)/$(1)/5_2_route.spef flow/clock_late.tcl) $(call top_inputs,$(1)),$(run_openroad))
 # the top's second ECO round, on the first round's routed result and its own extraction
 $(if $(filter lab_top,$(1)),$(call stage_rules,$(1),extract_eco,flow/extract.tcl,5_3_eco.spef,5_3_eco.odb,,ECO_INPUT=5_3_eco $(run_openroad)))
-$(if $(filter lab_top,$(1)),$(call stage_rules,$(1),eco2,flow/eco_top.tcl,5_4_eco2.odb,5_3_eco.odb,$(BUILD_DIR)/$(1)/5_3_eco.spef $(call top_inputs,$(1)),ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco2 $(run_openroad)))
+$(if $(filter lab_top,$(1)),$(call stage_rules,$(1),eco2,flow/eco_top.tcl,5_4_eco2.odb,5_3_eco.odb,$(BUILD_DIR)/$(1)/5_3_eco.spef flow/clock_late.tcl $(call top_inputs,$(1)),ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco2 $(run_openroad)))
 # the top's swap of threshold flavours on the second round's routed result and its own extraction
 $(if $(filter lab_top,$(1)),$(call stage_rules,$(1),extract_eco2,flow/extract.tcl,5_4_eco2.spef,5_4_eco2.odb,,ECO_INPUT=5_4_eco2 $(run_openroad)))
 $(if $(filter lab_top,$(1)),$(call stage_rules,$(1),vt,flow/eco_vt.tcl,5_5_vt.odb,5_4_eco2.odb,$(BUILD_DIR)/$(1)/5_4_eco2.spef $(call top_inputs,$(1)),$(run_openroad)))

@@ -141,6 +141,10 @@ proc load_pins {net_name {iterms all}} {
 set port_pins [port_registers]
 report_port_registers before
 
+# late register leaves (flow/clock_late.tcl), ahead of the slew step, whose parasitic estimate then covers the new nets
+source flow/clock_late.tcl
+split_late_leaves $round 18.0 48.0 12.0
+
 # clock slew on long leaves
 # a leaf whose sinks lie far from its driver (one rx_clk leaf runs 100 um along the south strip) exceeds the
 # 60 ps clock slew limit on its wire alone. Its sinks are grouped by place and fed through a chain of buffers,
