@@ -141,7 +141,8 @@ proc load_pins {net_name {iterms all}} {
 set port_pins [port_registers]
 report_port_registers before
 
-# late register leaves (flow/clock_late.tcl), ahead of the slew step, whose parasitic estimate then covers the new nets
+# late register leaves (flow/clock_late.tcl), ahead of the slew step, whose parasitic estimate then covers the
+# new nets
 source flow/clock_late.tcl
 split_late_leaves $round 18.0 48.0 12.0
 

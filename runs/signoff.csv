@@ -15,18 +15,18 @@ bank_slice,timed_endpoints,21818
 bank_slice,wire_length_um,157314
 front_end,bench_read_latency_cycles,16
 front_end,bench_word_rate_pct,100
-front_end,cell_area_um2,5719.17
+front_end,cell_area_um2,5720.26
 front_end,core_area_um2,10243.6
 front_end,die_area_um2,10789.7
 front_end,excepted_endpoints,0
 front_end,exceptions,2
-front_end,hold_slack_ns,0.003218
+front_end,hold_slack_ns,0.003562
 front_end,period_ns,1.111
-front_end,power_mw,22.7913
-front_end,setup_slack_ns,0.003338
+front_end,power_mw,22.7901
+front_end,setup_slack_ns,0.002947
 front_end,synth_cells,22615
 front_end,timed_endpoints,40288
-front_end,wire_length_um,278656
+front_end,wire_length_um,278671
 lab_top,bench_read_latency_cycles,16
 lab_top,bench_word_rate_pct,100
 lab_top,cell_area_um2,6828.54
