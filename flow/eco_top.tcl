@@ -144,13 +144,7 @@ report_port_registers before
 # late register leaves (flow/clock_late.tcl), ahead of the slew step, whose parasitic estimate then covers the
 # new nets
 source flow/clock_late.tcl
-if {[llength [split_late_leaves $round 18.0 48.0 12.0]]} {
-  # the new nets get their global route before any estimate: without it the electrical repair stopped in run P22
-  # with EST-0104 (inconsistent parasitics state)
-  global_route -end_incremental -allow_congestion
-  global_route -start_incremental
-  grt::have_routes
-}
+split_late_leaves $round 18.0 48.0 12.0
 
 # clock slew on long leaves
 # a leaf whose sinks lie far from its driver (one rx_clk leaf runs 100 um along the south strip) exceeds the
