@@ -365,14 +365,10 @@ foreach clock $port_clocks {
     incr group
   }
 }
-# the extracted parasitics again over the router's estimate, now with the delay buffers' nets. Without delay
-# buffers nothing changed since the last estimate, and a second estimate after the late-leaf split stopped the
-# flow with EST-0104 (inconsistent parasitics state) in run P22.
-if {$group > 0} {
-  estimate_parasitics -global_routing
-  foreach corner_name $corners {
-    read_spef -corner $corner_name $build/$eco_input.spef
-  }
+# the extracted parasitics again over the router's estimate, now with the delay buffers' nets
+estimate_parasitics -global_routing
+foreach corner_name $corners {
+  read_spef -corner $corner_name $build/$eco_input.spef
 }
 foreach pin [slow_clock_pins $slew_limit] {
   puts [format "clock slew %.1f ps at SS on %s after the clock changes" [get_property $pin slew_max] [get_full_name $pin]]
