@@ -69,39 +69,33 @@ proc split_late_leaves {round late_limit gain early_limit} {
       incr y $member_y
     }
     set name ${round}_late_$count
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_$name]
-    set net [odb::dbNet_create $block clknet_$name]
-    $net setSigType CLOCK
+    set location [list [ord::dbu_to_microns [expr {$x / [llength $members]}]] \
+      [ord::dbu_to_microns [expr {$y / [llength $members]}]]]
+    # the resizer's own insertion, with the new buffer then moved up to the feed net; buffers and nets made by
+    # database edits stopped the electrical repair after them with EST-0104 (inconsistent parasitics state)
+    set inputs [lmap member $members {get_pins [[lindex $member 0] getName]/A}]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $inputs -location $location \
+      -buffer_name clkbuf_$name -net_name clknet_$name
+    set buffer [[[[[lindex $members 0 0] findITerm A] getNet] getFirstOutput] getInst]
+    [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
     set means {}
-    set pads 0
     foreach member $members {
       lassign $member leaf_buffer mean
-      set input [$leaf_buffer findITerm A]
-      $input disconnect
       if {$mean - $gain < -$early_limit} {
         # the leaf would come too early: a delay buffer of its own beside it
-        set pad [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_${name}_pad_$pads]
-        set pad_net [odb::dbNet_create $block clknet_${name}_pad_$pads]
-        $pad_net setSigType CLOCK
-        [$pad findITerm A] connect $net
-        [$pad findITerm Y] connect $pad_net
-        $input connect $pad_net
-        $pad setLocation {*}[$leaf_buffer getLocation]
-        $pad setPlacementStatus PLACED
-        incr pads
+        lassign [$leaf_buffer getLocation] leaf_x leaf_y
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$leaf_buffer getName]/A] \
+          -location [list [ord::dbu_to_microns $leaf_x] [ord::dbu_to_microns $leaf_y]] \
+          -buffer_name clkbuf_${name}_pad -net_name clknet_${name}_pad
         lappend means [format "%+.1f (one delay buffer)" $mean]
       } else {
-        $input connect $net
         lappend means [format %+.1f $mean]
       }
       lappend moved [$leaf_buffer getName]
     }
-    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
-    $buffer setPlacementStatus PLACED
     puts "$parent_name: [llength $members] of $loads leaves (registers [join $means {, }] ps about their\
-      clock's mean at SS) to clkbuf_$name on [$feed getName]"
+      clock's mean at SS) to [$buffer getName] on [$feed getName]"
     incr count
   }
   return $moved
