@@ -94,18 +94,21 @@ The top, rebuilt from its floorplan on these views (8 threads):
 - Tree stage: setup +9.4 ps at SS and hold +4.0 ps at FF. rx_clk
   registers -21.9 to +26.1 ps about their mean on the placement estimate.
 - Route: no violations.
-- ECO, first round: the late-leaf step moved the late leaves of nine
-  ``u_rx_fifo`` entries. The round then stopped in the electrical repair
-  (``repair_design``) after the clock steps, with EST-0104 (inconsistent
-  parasitics state). In the trial, a second parasitic estimate after the
-  move stopped with the same message.
-- Two more attempts stopped at the same place. In the first, the estimate
-  after the port-register step ran only when that step had inserted
-  buffers. In the second, the moved nets were given their global route
-  right after the move. Both changes were taken out again.
+- ECO, first round, first three attempts: the late-leaf step moved the
+  late leaves of nine ``u_rx_fifo`` entries, with its buffers and nets
+  made by database edits. Each time, the round stopped in the electrical
+  repair (``repair_design``) after the clock steps, with EST-0104
+  (inconsistent parasitics state). In the trial, a second parasitic
+  estimate after the move stopped with the same message. The second
+  attempt ran the estimate after the port-register step only when that
+  step had inserted buffers. The third gave the moved nets their global
+  route right after the move. Both changes were taken out again.
+- Fourth attempt: the new buffers come from the resizer's own insertion
+  (``insert_buffer`` on the late leaves' inputs), and the new buffer's
+  input then moves to the feed net. The round passed the electrical,
+  setup and hold repair: 406 cells new, resized or moved. It went on to
+  detailed routing.
 
-The top of this run has no ECO result, final database or sign-off. The
-partitions of this run are not in the main line, because the top must be
-rebuilt on their views. Next step: build the moved leaves with the
-resizer's own buffer insertion, as the slew and port-register steps
-already do, instead of database edits, and run the round again.
+When this record was written, the top of this run had no ECO result,
+final database or sign-off. The partitions of this run are not in the
+main line, because the top must be rebuilt on their views.
