@@ -112,3 +112,11 @@ The top, rebuilt from its floorplan on these views (8 threads):
 When this record was written, the top of this run had no ECO result,
 final database or sign-off. The partitions of this run are not in the
 main line, because the top must be rebuilt on their views.
+
+Later figures of the same run (flow reports, not sign-off): the first
+ECO round routed with no violations (setup +14.7 ps at SS, hold -20.9 ps
+at SS and -26.1 ps at FF on its extraction). The second round moved the
+late leaves of seven more entries and repaired to setup +26.5 ps and hold
++5.0 ps on its estimate. The final stage then reported setup +10.7 ps at
+SS and hold -12.0 ps at SS and -22.0 ps at FF, so the second round's
+routed result misses hold.
