@@ -142,9 +142,14 @@ set port_pins [port_registers]
 report_port_registers before
 
 # late register leaves (flow/clock_late.tcl), ahead of the slew step, whose parasitic estimate then covers the
-# new nets
+# new nets. Only the first round moves leaves: the second repairs on the extraction of the first's routed result,
+# and a clock net that it changed would again be timed on the router's estimate. In run P22 the second round also
+# moved the late leaves of seven entries, repaired hold to +5.0 ps at FF on that estimate, and its routed result
+# missed hold by 22.0 ps at FF between registers of the moved leaves (u_rx_fifo.g_entry[6]).
 source flow/clock_late.tcl
-split_late_leaves $round 18.0 48.0 12.0
+if {$round eq "eco"} {
+  split_late_leaves $round 18.0 48.0 12.0
+}
 
 # clock slew on long leaves
 # a leaf whose sinks lie far from its driver (one rx_clk leaf runs 100 um along the south strip) exceeds the
