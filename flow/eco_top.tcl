@@ -141,15 +141,13 @@ proc load_pins {net_name {iterms all}} {
 set port_pins [port_registers]
 report_port_registers before
 
-# late register leaves (flow/clock_late.tcl), ahead of the slew step, whose parasitic estimate then covers the
-# new nets. Only the first round moves leaves: the second repairs on the extraction of the first's routed result,
-# and a clock net that it changed would again be timed on the router's estimate. In run P22 the second round also
-# moved the late leaves of seven entries, repaired hold to +5.0 ps at FF on that estimate, and its routed result
-# missed hold by 22.0 ps at FF between registers of the moved leaves (u_rx_fifo.g_entry[6]).
+# late and early register leaves (flow/clock_late.tcl): threshold swaps of their clock buffers, measured on the
+# extracted wires, which the swaps leave valid. Both rounds run it, each on its own extraction. In run P22 the
+# first round moved late leaves to new buffers and the second moved more; both were timed on a wire estimate that
+# missed the new pins, and the second round's routed result missed hold by 22.0 ps at FF between registers of the
+# moved leaves (u_rx_fifo.g_entry[6]).
 source flow/clock_late.tcl
-if {$round eq "eco"} {
-  split_late_leaves $round 18.0 48.0 12.0
-}
+swap_clock_vt 20.0 22.0 4
 
 # clock slew on long leaves
 # a leaf whose sinks lie far from its driver (one rx_clk leaf runs 100 um along the south strip) exceeds the
