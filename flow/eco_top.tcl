@@ -15,6 +15,19 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set block [ord::get_db_block]
 
+# late and early register leaves (flow/clock_late.tcl): threshold swaps of their clock buffers, measured on the
+# extracted wires, which the swaps leave valid. Both rounds run it, each on its own extraction. In run P22 the
+# first round moved late leaves to new buffers and the second moved more; both were timed on a wire estimate that
+# missed the new pins, and the second round's routed result missed hold by 22.0 ps at FF between registers of the
+# moved leaves (u_rx_fifo.g_entry[6]). The swaps come ahead of the router's incremental mode and the parasitic
+# estimate: made after them, in run P24, they stopped the electrical repair with EST-0104 (inconsistent
+# parasitics state).
+foreach corner_name $corners {
+  read_spef -corner $corner_name $build/$eco_input.spef
+}
+source flow/clock_late.tcl
+swap_clock_vt 20.0 22.0 4
+
 # on a routed design the resizer builds each buffer tree from the net's global route, and the router holds none
 # until it loads the guides, so the setup repair stopped at RSZ-0074
 global_route -start_incremental
@@ -140,14 +153,6 @@ proc load_pins {net_name {iterms all}} {
 }
 set port_pins [port_registers]
 report_port_registers before
-
-# late and early register leaves (flow/clock_late.tcl): threshold swaps of their clock buffers, measured on the
-# extracted wires, which the swaps leave valid. Both rounds run it, each on its own extraction. In run P22 the
-# first round moved late leaves to new buffers and the second moved more; both were timed on a wire estimate that
-# missed the new pins, and the second round's routed result missed hold by 22.0 ps at FF between registers of the
-# moved leaves (u_rx_fifo.g_entry[6]).
-source flow/clock_late.tcl
-swap_clock_vt 20.0 22.0 4
 
 # clock slew on long leaves
 # a leaf whose sinks lie far from its driver (one rx_clk leaf runs 100 um along the south strip) exceeds the
