@@ -418,6 +418,17 @@ clock tree on. Area is the standard-cell area.
      -
      - not kept
      - ``p21_partition_views.rst``
+   * - P22
+     - ``front_end`` and ``bank_slice`` ECO with the routed-tree skew step, views at the pins; ``lab_top`` from its floorplan with port buffers at the pins and the late-leaf step (not in the main line)
+     - partitions: final GDS, sign-off (both SIGNOFF PASS); top: first ECO round (detailed route running when recorded)
+     - partitions: sign-off +2.9 (``front_end``), +12.8 (``bank_slice``); top: +9.4 at the tree stage
+     - 0
+     - partitions: sign-off +3.6 and +2.7 at FF
+     - 0
+     - top route: 0 router violations
+     -
+     - not kept
+     - ``p22_clock_skew.rst``
    * - S32, S64
      - ``front_end`` synthesis at 32 and 64 entries, ``ext_queue`` of 16
      - synthesis

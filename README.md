@@ -33,6 +33,14 @@ the partitions' views. Every
 miss stands in `signoff/pending` with its figure and cause. P20 has not
 been rebuilt from an empty build folder.
 
+Run P22 (runs/p22_clock_skew.rst) works on all three open rows outside
+the main line. Its partitions give SIGNOFF PASS, and `front_end` passes
+the clock report (SS -20.8 to +25.7 ps). The top is rebuilt on those
+partitions' views, with port buffers at the output pins and a step that
+moves late rx_fifo clock leaves one level up. When the run was recorded,
+the top was still in its first ECO round, so none of it is in the main
+line yet.
+
 Since P16 the top's core_clk trunk climbs in the plain channel between the
 bank columns, the tree stage delays registers that come out early under
 their tap, the route stage runs a second global route with fresh pin
