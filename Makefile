@@ -76,9 +76,15 @@ $(call stage_rules,$(1),eco,$(if $(filter lab_top,$(1)),flow/eco_top.tcl,flow/ec
 # the top's second ECO round, on the first round's routed result and its own extraction
 $(if $(filter lab_top,$(1)),$(call stage_rules,$(1),extract_eco,flow/extract.tcl,5_3_eco.spef,5_3_eco.odb,,ECO_INPUT=5_3_eco $(run_openroad)))
 $(if $(filter lab_top,$(1)),$(call stage_rules,$(1),eco2,flow/eco_top.tcl,5_4_eco2.odb,5_3_eco.odb,$(BUILD_DIR)/$(1)/5_3_eco.spef flow/clock_late.tcl $(call top_inputs,$(1)),ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco2 $(run_openroad)))
-# the top's swap of threshold flavours on the second round's routed result and its own extraction
+# the top's third ECO round, on the second round's routed result and its own extraction: the electrical repair
+# of each round runs on the router's estimate of the nets that it makes, and in run P23 one net that the second
+# round made (net5738, 38 loads along the north strip) came to 326 ps of slew once routed against 320 ps, where the
+# estimate gave about half of that
 $(if $(filter lab_top,$(1)),$(call stage_rules,$(1),extract_eco2,flow/extract.tcl,5_4_eco2.spef,5_4_eco2.odb,,ECO_INPUT=5_4_eco2 $(run_openroad)))
-$(if $(filter lab_top,$(1)),$(call stage_rules,$(1),vt,flow/eco_vt.tcl,5_5_vt.odb,5_4_eco2.odb,$(BUILD_DIR)/$(1)/5_4_eco2.spef $(call top_inputs,$(1)),$(run_openroad)))
+$(if $(filter lab_top,$(1)),$(call stage_rules,$(1),eco3,flow/eco_top.tcl,5_4_eco3.odb,5_4_eco2.odb,$(BUILD_DIR)/$(1)/5_4_eco2.spef flow/clock_late.tcl $(call top_inputs,$(1)),ECO_INPUT=5_4_eco2 ECO_OUTPUT=5_4_eco3 $(run_openroad)))
+# the top's swap of threshold flavours on the third round's routed result and its own extraction
+$(if $(filter lab_top,$(1)),$(call stage_rules,$(1),extract_eco3,flow/extract.tcl,5_4_eco3.spef,5_4_eco3.odb,,ECO_INPUT=5_4_eco3 $(run_openroad)))
+$(if $(filter lab_top,$(1)),$(call stage_rules,$(1),vt,flow/eco_vt.tcl,5_5_vt.odb,5_4_eco3.odb,$(BUILD_DIR)/$(1)/5_4_eco3.spef $(call top_inputs,$(1)),$(run_openroad)))
 $(call stage_rules,$(1),final,flow/finish.tcl,6_final.odb,$(if $(filter lab_top,$(1)),5_5_vt.odb,5_3_eco.odb),,$(run_openroad))
 
 .PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)

@@ -1,13 +1,15 @@
 set corners {SS FF}
 source flow/common.tcl
 
-# the ECO runs in two rounds: the first on the routed top (5_2_route to 5_3_eco), the second on the first's
-# routed result with its own extraction (5_3_eco to 5_4_eco2), since the first repairs on the router's estimate
-# of the nets that it changes, and in run P16 the routed result fell 38.5 ps of setup and 4.3 ps of hold short
-# of that estimate.
+# the ECO runs in three rounds: the first on the routed top (5_2_route to 5_3_eco), the second on the first's
+# routed result with its own extraction (5_3_eco to 5_4_eco2), the third likewise on the second's (5_4_eco2 to
+# 5_4_eco3), since each repairs on the router's estimate of the nets that it changes. In run P16 the first round's
+# routed result fell 38.5 ps of setup and 4.3 ps of hold short of that estimate, and in run P23 a net that the
+# second round made came to 326 ps of slew once routed against the limit of 320 ps.
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_eco"}]
-set round [expr {$eco_output eq "5_3_eco" ? "eco" : "eco2"}]
+# eco, eco2 and eco3, which name the rounds' reports and new cells
+set round [regsub {^5_[0-9]+_} $eco_output ""]
 read_db $build/$eco_input.odb
 set ::clock_tree_built 1
 load_design

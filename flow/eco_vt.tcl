@@ -6,7 +6,7 @@ source flow/common.tcl
 # the second round came 7 to 15 ps short of it at SS. This stage changes no placement and no wire. Cells on paths
 # that still lack setup margin take the SLVT flavour of the same cell, whose layout differs in the threshold implant
 # alone, so that the routed wires and their extraction stand.
-set input [expr {[info exists ::env(VT_INPUT)] ? $::env(VT_INPUT) : "$build/5_4_eco2"}]
+set input [expr {[info exists ::env(VT_INPUT)] ? $::env(VT_INPUT) : "$build/5_4_eco3"}]
 set output [expr {[info exists ::env(VT_OUTPUT)] ? $::env(VT_OUTPUT) : "$build/5_5_vt"}]
 read_db $input.odb
 set ::clock_tree_built 1
