@@ -78,8 +78,8 @@ $(if $(filter lab_top,$(1)),$(call stage_rules,$(1),extract_eco,flow/extract.tcl
 $(if $(filter lab_top,$(1)),$(call stage_rules,$(1),eco2,flow/eco_top.tcl,5_4_eco2.odb,5_3_eco.odb,$(BUILD_DIR)/$(1)/5_3_eco.spef flow/clock_late.tcl $(call top_inputs,$(1)),ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco2 $(run_openroad)))
 # the top's third ECO round, on the second round's routed result and its own extraction: the electrical repair
 # of each round runs on the router's estimate of the nets that it makes, and in run P23 one net that the second
-# round made (net5738, 38 loads along the north strip) came to 326 ps of slew once routed against 320 ps, where the
-# estimate gave about half of that
+# round made (net5738, 38 loads along the north strip) came to 326 ps of slew once routed against 320 ps, where a
+# placement estimate of the same net gives 157 ps
 $(if $(filter lab_top,$(1)),$(call stage_rules,$(1),extract_eco2,flow/extract.tcl,5_4_eco2.spef,5_4_eco2.odb,,ECO_INPUT=5_4_eco2 $(run_openroad)))
 $(if $(filter lab_top,$(1)),$(call stage_rules,$(1),eco3,flow/eco_top.tcl,5_4_eco3.odb,5_4_eco2.odb,$(BUILD_DIR)/$(1)/5_4_eco2.spef flow/clock_late.tcl $(call top_inputs,$(1)),ECO_INPUT=5_4_eco2 ECO_OUTPUT=5_4_eco3 $(run_openroad)))
 # the top's swap of threshold flavours on the third round's routed result and its own extraction

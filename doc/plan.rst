@@ -166,16 +166,25 @@ Only the new and resized cells move in the legalization after repair. The
 changed nets are routed globally around the guides of the others, every
 signal wire is then removed, and the detailed router follows the kept
 guides; with the wires of unchanged nets kept, it stopped with DRT-1231 on a
-kept net (run P16). The ECO runs twice: the first round starts from the
-routed top and its extraction (``5_2_route``), the second from the first
-round's routed result and its own extraction (``5_3_eco``), and writes
-``5_4_eco2``. Each round repairs setup with a 20 ps margin and hold with a
-5 ps margin.
+kept net (run P16). The ECO runs three times: the first round starts from
+the routed top and its extraction (``5_2_route``), the second from the first
+round's routed result and its own extraction (``5_3_eco``, writing
+``5_4_eco2``), the third likewise from the second's (writing ``5_4_eco3``).
+Each round repairs setup with a 20 ps margin and hold with a 5 ps margin.
+The third round exists because a net that the second round made came to
+326 ps of slew once routed, against 320 ps (run P23).
+
+Each round begins, before any estimate, with threshold swaps of clock
+buffers (``flow/clock_late.tcl``): a leaf whose registers are on average
+more than 20 ps after their clock's register mean at SS takes SLVT buffers
+from its leaf buffer upwards, one level a pass, and a leaf more than 22 ps
+before the mean takes an RVT leaf buffer. The swaps keep every pin and wire,
+so they are measured exactly on the round's extraction (run P24).
 
 Each round repairs on the router's estimate of the nets that it changes, and
 the routed result of the second round fell 7 to 15 ps short of it (run P19).
 A last stage (``flow/eco_vt.tcl``, ``5_5_vt``, which the final stage reads)
-therefore changes no placement and no wire. On the second round's routed
+therefore changes no placement and no wire. On the last round's routed
 database and its own extraction, it gives cells on paths with less than
 10 ps of setup slack at SS the SLVT flavour of the same cell, whose layout
 differs in the threshold implant alone. Each path gives up the cell with the
