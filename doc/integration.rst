@@ -291,17 +291,18 @@ of run P13, the partitions of release 1.0.
      - 160.1
      - 128.6
    * - ``front_end``, ``core_clk``
-     - 306.3
-     - 232.6
-     - 190.2
+     - 305.0
+     - 231.3
+     - 188.9
 
 The insertion delays of ``lab_top`` at its four clock ports are given by the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin in
 the hand-off Liberty (``lab_top_ss.lib``, ``lab_top_tt.lib``,
 ``lab_top_ff.lib``). The figures below are those arcs as written from the
-final database of run P15 (commit ``2b6b4a9``). The core_clk register mean
-(``lab_top_CORNER_insertion.txt``) is 733.9 ps at SS, 562.1 ps at TT and
-461.6 ps at FF.
+final database of run P24 (commit ``ca39255``), the smaller of rise and fall
+for the minimum and the larger for the maximum. The core_clk register mean
+(``lab_top_CORNER_insertion.txt``) is 655.1 ps at SS, 489.3 ps at TT and
+392.7 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -311,26 +312,25 @@ final database of run P15 (commit ``2b6b4a9``). The core_clk register mean
      - TT min to max (ps)
      - FF min to max (ps)
    * - ``core_clk``
-     - 357.6 to 817.1
-     - 269.1 to 636.7
-     - 374.2 to 529.1
+     - 627.3 to 784.5
+     - 467.1 to 541.0
+     - 372.6 to 428.2
    * - ``rx_clk``
-     - 342.0 to 428.6
-     - 257.3 to 333.5
-     - 208.5 to 279.4
+     - 348.7 to 456.7
+     - 263.7 to 340.6
+     - 214.4 to 282.5
    * - ``tx_clk``
-     - 283.1 to 303.9
-     - 212.4 to 228.7
-     - 171.3 to 186.2
+     - 286.1 to 359.9
+     - 213.8 to 249.7
+     - 172.0 to 197.0
    * - ``mgmt_clk``
-     - 133.0 to 145.5
-     - 107.3 to 117.8
-     - 91.9 to 101.1
+     - 118.6 to 147.7
+     - 88.3 to 108.9
+     - 71.0 to 86.3
 
-The core_clk minimum at SS and TT is the partitions' clock pins, which the
-trunk reaches before the top's registers, and the maximum is the latest top
-register. The FF minimum above the TT one is as the timing model wrote it
-and has not been traced.
+The partition table above comes from the views of run P22, on which the
+top of P24 is built. The top's arcs of P15 (before its trunk and ECO
+changes) gave core_clk 357.6 to 817.1 ps at SS.
 
 Resets
 ======
@@ -1173,17 +1173,23 @@ and -3.3 to 12.9 ps at FF. ``u_bank3/free_slot[5]`` went from -13.6 to
 passes on these views with all 580 bank outputs of ``func`` SS optimistic
 by 134.6 to 182.2 ps.
 
+The top of run P24 is built on these views (the partitions of run P22,
+whose ECO adds the skew step). ``make flat-compare`` on P24 gives
+COMPARE PASS: 2,103 pins in ``func``, differences -4.9 to +4.9 ps at SS
+and -4.4 to +5.6 ps at FF, none optimistic by more than 5 ps.
+
 Known weaknesses
 ================
 
-The block is not signed off. Release 1.0 delivers the final databases of
-run P13 for ``bank_slice`` and ``front_end``, which give SIGNOFF PASS, and of
-run P15 for ``lab_top``, which does not. Run P19 has since rebuilt every
-level (the partitions equal those of P13 by content), and run P20 added a
-threshold-voltage swap on the top's routed database, on which the top gives
-SIGNOFF PASS and flat timing passes. The figures below are those of the
-final top of P20 unless marked. The open items stand in ``signoff/pending``
-with their figures.
+The block is not signed off in one run. Release 1.0 delivers the final
+databases of run P13 for ``bank_slice`` and ``front_end``, which give
+SIGNOFF PASS, and of run P15 for ``lab_top``, which does not. Run P22
+rebuilt both partitions (SIGNOFF PASS), and run P24 rebuilt the top on
+their views from its routed database of P22: it gives SIGNOFF PASS, its
+clock report passes, flat timing passes and agrees with the partitions'
+views. These databases come from several runs with stages held by
+``make -o`` (see runs/p24_clock_vt.rst), not from one ``make signoff`` in
+an empty build folder. The figures below are those of P24 unless marked.
 
 .. list-table::
    :header-rows: 1
@@ -1191,28 +1197,25 @@ with their figures.
    * - item
      - state
    * - top setup
-     - met with +10.9 ps at SS. The paths from the ``mem_req_ready`` input
-       (500 ps external budget) to the request queue of ``u_mem_slice``
-       are the closest, and 28 of their cells are SLVT
-       (``build/lab_top/5_5_vt.swaps``); hold +3.1 ps at FF
+     - met with +19.4 ps at SS (flow report +12.5 ps); hold +2.0 ps at
+       FF. The paths from the ``mem_req_ready`` input (500 ps external
+       budget) to the request queue of ``u_mem_slice`` are the closest
    * - flat timing
-     - met: ``func`` setup +8.4 ps at SS, hold +2.7 ps at FF, PHY paths
-       met (hold at least +4.9 ps)
+     - met: ``func`` setup +16.6 ps at SS, hold +0.6 ps at FF, PHY paths
+       met (hold at least +5.7 ps). Hold inside the partitions has little
+       margin at FF (``front_end`` +3.6 ps alone)
    * - partition views against flat timing
-     - the views on which the top of P19 was built are optimistic by up
-       to 13.6 ps for setup at 41 partition pins, and by none for hold.
-       Views of the same partitions written by the present
-       ``flow/views.tcl`` are optimistic at no pin (see Partition views
-       against flat timing), and the top has not been rebuilt on them
+     - no pin optimistic by more than 5 ps (``func`` SS -4.9 to +4.9 ps,
+       FF -4.4 to +5.6 ps); the largest differences are the bank
+       ``free_valid`` and ``free_slot`` outputs, within 0.6 ps of the
+       tolerance
    * - top clocks
-     - sign-off's port-register skew and clock slew pass. The clock report
-       on the routed top fails on rx_clk (registers -22.8 to +87.7 ps about
-       their mean at SS against 30 ps): ``u_rx_fifo.paused_by_flush`` sits
-       behind a buffer of the ECO's clock-slew step, and the rx_fifo entry
-       registers on gated leaves come at about +45 ps
-   * - ``front_end`` clock report
-     - core_clk registers -31.0 to +34.6 ps about their mean at SS against
-       30 ps on the routed database (run P19); FF passes
+     - the clock report passes at SS and FF (rx_clk -21.8 to +20.4 ps about
+       its mean at SS). It takes 37 clock buffers in SLVT or RVT flavours
+       from the ECO's threshold swaps (``flow/clock_late.tcl``); the
+       rx_fifo entries' south leaves remain the latest registers, since
+       each entry's clock gate drives registers spread over the RX
+       column's 200 um
    * - top mutants
      - the check passes with 29 of 30 caught. The survivor inverts the
        write clock of ``u_write_buffer.u_high``. Its write inputs come from
@@ -1237,5 +1240,5 @@ with their figures.
    * - SPEF corners
      - one extraction serves SS, TT and FF
    * - top Liberty
-     - written from the final top of P20 and read by the hand-off check
+     - written from the final top of P24 and read by the hand-off check
        only; no design above the top has been timed with it

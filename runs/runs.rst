@@ -420,7 +420,7 @@ clock tree on. Area is the standard-cell area.
      - ``p21_partition_views.rst``
    * - P22
      - ``front_end`` and ``bank_slice`` ECO with the routed-tree skew step, views at the pins; ``lab_top`` from its floorplan with port buffers at the pins and the late-leaf step (not in the main line)
-     - partitions: final GDS, sign-off (both SIGNOFF PASS); top: first ECO round (detailed route running when recorded)
+     - partitions: final GDS, sign-off (both SIGNOFF PASS); top: final GDS, no sign-off (flow report: setup +10.7 ps, hold -22.0 ps at FF)
      - partitions: sign-off +2.9 (``front_end``), +12.8 (``bank_slice``); top: +9.4 at the tree stage
      - 0
      - partitions: sign-off +3.6 and +2.7 at FF
@@ -429,6 +429,28 @@ clock tree on. Area is the standard-cell area.
      -
      - not kept
      - ``p22_clock_skew.rst``
+   * - P23
+     - ``lab_top``: the second ECO round of P22's top again, without leaf moves (not in the main line)
+     - final GDS, sign-off (SIGNOFF FAIL on ``electrical``: slew 326.5 ps at six loads of one net against 320 ps)
+     - +11.5 (sign-off +16.1)
+     - 0
+     - +1.3 at FF (sign-off +0.5)
+     - 0
+     - 0 router violations
+     -
+     - not kept
+     - ``p24_clock_vt.rst``
+   * - P24
+     - ``lab_top`` from P22's routed top: clock threshold swaps in each ECO round, a third ECO round
+     - final GDS, sign-off
+     - +12.5 (sign-off +19.4)
+     - 0
+     - +2.0 at FF (sign-off +2.0)
+     - 0
+     - 0 router violations
+     -
+     - not kept
+     - ``p24_clock_vt.rst``
    * - S32, S64
      - ``front_end`` synthesis at 32 and 64 entries, ``ext_queue`` of 16
      - synthesis
@@ -472,6 +494,6 @@ Pictures in this folder:
        die, SRAM outlines with names; ``make RUN_NAME=P13
        build/LEVEL/reports/route.png``)
    * - ``lab_top_route.png``
-     - P20, final GDS
-     - ``flow/route_image.py`` (``make RUN_NAME=P20
+     - P24, final GDS
+     - ``flow/route_image.py`` (``make RUN_NAME=P24
        build/lab_top/reports/route.png``)

@@ -12,65 +12,59 @@ clock, with 875 MHz PHY word clocks and a 100 MHz management clock, as a top
 level `lab_top` with two hardened partitions, `front_end` (once) and
 `bank_slice` (four times), 21 SRAM macros and two black-box PHY macros.
 
-![lab_top routed, run P20](runs/lab_top_route.png)
+![lab_top routed, run P24](runs/lab_top_route.png)
 
-`lab_top` routed in run P20 (commit `73e6a60`), drawn from its final GDS:
+`lab_top` routed in run P24 (commit `ca39255`), drawn from its final GDS:
 RX PHY west, `front_end` column, bank rows north and south of the spine
-band, reorder-buffer macros and TX PHY east. The routed partitions of P13
-are in runs/bank_slice_route.png and runs/front_end_route.png; those of
-P19 are the same databases by content.
+band, reorder-buffer macros and TX PHY east. The pictures of the routed
+partitions, runs/bank_slice_route.png and runs/front_end_route.png, are
+of run P13; the partitions of P22 that the top now uses were not redrawn.
 
-**Not signed off.** Release 1.0 is the tagged commit `v1.0`
-(runs/release_1.0.rst). Run P19 (runs/p19_clean_rebuild.rst) rebuilt every
-level from RTL in an empty build folder, and both partitions give SIGNOFF
-PASS on it. Run P20 (runs/p20_vt_swap.rst) added a threshold-voltage swap
-on the top's routed database, and the top gives SIGNOFF PASS on it (setup
-+10.9 ps at SS, hold +3.1 ps at FF). Flat timing passes, and the top's
-hand-off is built and checked. Two of the project's own checks remain
-open: the clock report at the top (rx_clk) and at `front_end` (registers
-about their mean against 30 ps), and the comparison of flat timing with
-the partitions' views. Every
-miss stands in `signoff/pending` with its figure and cause. P20 has not
-been rebuilt from an empty build folder.
+**Not signed off in one run.** Release 1.0 is the tagged commit `v1.0`
+(runs/release_1.0.rst). Every level now gives SIGNOFF PASS, and every one
+of the project's own checks passes, but on databases built in several
+runs with stages held by `make -o`, not by one `make signoff` from an
+empty build folder. Run P22 (runs/p22_clock_skew.rst) rebuilt both
+partitions with a skew step on their routed clock trees and views taken
+at their pins; both give SIGNOFF PASS, and `front_end` passes the clock
+report. Run P24 (runs/p24_clock_vt.rst) rebuilt the top on those views
+from its routed database of P22, with threshold swaps of late and early
+clock leaves and a third ECO round: the top gives SIGNOFF PASS (setup
++19.4 ps at SS, hold +2.0 ps at FF), its clock report passes (rx_clk
+-21.8 to +20.4 ps about the mean at SS), flat timing passes, and flat
+timing agrees with the partitions' views (COMPARE PASS). Run P23 on the
+way there missed the slew limit at six pins (326.5 ps against 320 ps).
+`signoff/pending` holds no row.
 
-Run P22 (runs/p22_clock_skew.rst) works on all three open rows outside
-the main line. Its partitions give SIGNOFF PASS, and `front_end` passes
-the clock report (SS -20.8 to +25.7 ps). The top is rebuilt on those
-partitions' views, with port buffers at the output pins and a step that
-moves late rx_fifo clock leaves one level up. When the run was recorded,
-the top was still in its first ECO round, so none of it is in the main
-line yet.
-
-Since P16 the top's core_clk trunk climbs in the plain channel between the
-bank columns, the tree stage delays registers that come out early under
-their tap, the route stage runs a second global route with fresh pin
-access after repair, and the ECO runs in two rounds. The IR check feeds
-each bump's pad along every strap under it (doc/integration.rst, Bump
-positions).
+The top's core_clk trunk climbs in the plain channel between the bank
+columns, the tree stage delays registers that come out early under their
+tap, the route stage runs a second global route with fresh pin access
+after repair, and the ECO runs in three rounds, each beginning with the
+clock threshold swaps. The IR check feeds each bump's pad along every
+strap under it (doc/integration.rst, Bump positions).
 
 ## Targets and results
 
-Figures come from the sign-off command on the final layouts of run P19
-(commit `cf2c180`; the partitions' databases equal those of P13 by
-content) and, for the top, of run P20 (commit `73e6a60`), unless the row
-names another run. Setup is at SS (0.63 V, 100 C)
+Figures come from the sign-off command on the final layouts of run P22
+for the partitions (commit `50cebd7`) and of run P24 for the top (commit
+`ca39255`), unless the row names another run. Setup is at SS (0.63 V, 100 C)
 with 5% OCV, hold at FF, unless the row says otherwise.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 900 MHz, WNS >= 0 | bank_slice +12.8 ps, front_end +3.3 ps, top +10.9 ps | P19, P20 |
-| hold at FF | WNS >= 0 | bank_slice +2.7 ps, front_end +3.2 ps, top +3.1 ps | P19, P20 |
-| flat setup and hold, both modes, extracted | met | FLAT PASS: func setup +8.4 ps at SS, hold +2.7 ps at FF; PHY paths met | P20 |
-| top clock, port registers about their mean | 55.6 ps (sign-off) | pass for core_clk, rx_clk and tx_clk at SS, TT and FF | P20 |
-| top clock, registers about their mean | 30 ps (clock report) | routed top: core_clk -24.3 to +17.6 ps at SS, pass; rx_clk -22.8 to +87.7 ps at SS, fail (one register behind the ECO's slew buffer at +87.7 ps, gated rx_fifo leaves at about +45 ps) | P20 |
+| core clock, setup at SS | 900 MHz, WNS >= 0 | bank_slice +12.8 ps, front_end +2.9 ps, top +19.4 ps | P22, P24 |
+| hold at FF | WNS >= 0 | bank_slice +2.7 ps, front_end +3.6 ps, top +2.0 ps | P22, P24 |
+| flat setup and hold, both modes, extracted | met | FLAT PASS: func setup +16.6 ps at SS, hold +0.6 ps at FF; PHY paths met | P24 |
+| top clock, port registers about their mean | 55.6 ps (sign-off) | pass for core_clk, rx_clk and tx_clk at SS, TT and FF | P24 |
+| top clock, registers about their mean | 30 ps (clock report) | routed top, pass at SS and FF: core_clk -20.7 to +15.3 ps, rx_clk -21.8 to +20.4 ps, tx_clk -7.7 to +8.0 ps at SS (P20: rx_clk +87.7 ps) | P24 |
 | placed cells, all levels | about 107,000 | bank_slice 13,418 each, front_end 27,761 (clock, hold and fill aside: see doc/plan.rst) | P8 |
 | synthesized cells | bank_slice about 18,000, front_end about 22,000, top about 13,000 | 11,127, 22,615 | P13 |
 | utilization at floorplan | bank_slice 52%, front_end 54% | 51.9%, 53.8% | P3 |
 | SLVT share | at most 25% of cells | 8.6% at placement | P3 |
 | sustained rate | 100% of PHY word cycles | 100.0% | `+test=workload` |
 | read latency, rx_fifo to tx_fifo | at most 16 core cycles | 16 (15 by the pipeline table; the bench counts the later edge when a tx edge maps to two) | `+test=workload` |
-| static IR drop per rail | 0.3% per partition, 1.7% at the top | bank_slice 0.271%, front_end 0.192%; top passes (1.399% on VDD on the routed top with the pads' feed points) | P13, P19 |
-| die area | goals 10,780, 10,795 and 98,240 um2 | 10,777.5, 10,790 and 94,904 um2 | P19 |
+| static IR drop per rail | 0.3% per partition, 1.7% at the top | bank_slice 0.271%, front_end 0.192%; top passes (1.399% on VDD on the routed top with the pads' feed points) | P22, P24 |
+| die area | goals 10,780, 10,795 and 98,240 um2 | 10,777.5, 10,789.7 and 94,904 um2 | P22, P24 |
 | mutants caught, top bench | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | CI |
 
 ## RTL freeze
@@ -135,21 +129,21 @@ Verilator, Icarus Verilog, KLayout, Python 3, and rumur (Debian package, for
 
 | check | state |
 |---|---|
-| `signoff`, `bank_slice` (run P19) | **SIGNOFF PASS**, 29 checks; the same final database as P13 and the release run by content |
-| `signoff`, `front_end` (run P19) | **SIGNOFF PASS**, 29 checks; the same final database as P13 and the release run by content |
-| `signoff`, `lab_top` (run P20) | **SIGNOFF PASS**, 30 checks (setup +10.9 ps at SS, hold +3.1 ps at FF). P19: SIGNOFF OPEN on `slack` alone (setup -13.8 ps at SS). Release 1.0 (run P15): SIGNOFF OPEN on slack, clocks, electrical and ir |
+| `signoff`, `bank_slice` (run P22) | **SIGNOFF PASS**, 28 checks passed, 6 not applicable (setup +12.8 ps at SS, hold +2.7 ps at FF) |
+| `signoff`, `front_end` (run P22) | **SIGNOFF PASS**, 28 checks passed, 6 not applicable (setup +2.9 ps at SS, hold +3.6 ps at FF) |
+| `signoff`, `lab_top` (run P24) | **SIGNOFF PASS**, 30 checks passed, 4 not applicable (setup +19.4 ps at SS, hold +2.0 ps at FF, port-register skew 20.7 ps, clock slew 44.6 ps, IR 1.399%). P20: SIGNOFF PASS (setup +10.9 ps, hold +3.1 ps). Release 1.0 (run P15): SIGNOFF OPEN on slack, clocks, electrical and ir |
 | `signoff` mutants, `lab_top` | pass on the RTL: 29 of 30 caught over all modules (at least 26) and 20 of 20 in control logic (at least 14). The survivor, the write clock of one write-buffer macro inverted, cannot change a port (integration notes, Known weaknesses). |
 | coverage | 100% of lines and branches at every level; in CI |
 | planted faults (`signoff/faults.toml`) | 9 of 9 caught; `tx_ready_margin` (`tx_ready` with two entries free) is caught only by `test=backpressure`, whose slower `tx_clk` fills `tx_fifo` to its last entry |
-| hand-off views (`make handoff-LEVEL`) | built and checked from the final databases of P19 for both partitions and of P20 for the top (whose views come from `flow/views_top.tcl`, see doc/integration.rst, Top views) |
+| hand-off views (`make handoff-LEVEL`) | built and checked from the final databases of P22 for both partitions and of P24 for the top (whose views come from `flow/views_top.tcl`, see doc/integration.rst, Top views) |
 | floorplan and scan settings (`make check-floorplan`) | release run: pass at every level (top 67,020 checks); fails on the bad database of `scripts/make_bad_floorplan.tcl` |
-| keep-outs and strap rule, routed top (`make check-routed`) | pass on the final top of P20 (67,585 checks), as on P19, P16 and P15; fails on the planted wire and cell of `scripts/make_bad_routed.tcl` |
-| clock report (`make clock-report-LEVEL`) | on the final databases, with the routed wires read back as SPEF since commit `aa34b53` (before it, routed nets were timed without wire): `bank_slice` passes (P19); `front_end` fails at SS (core_clk -31.0 to +34.6 ps about the mean against 30 ps) and passes at FF (P19); the top fails on rx_clk (-22.8 to +87.7 ps at SS, -16.1 to +49.5 ps at FF) and passes on core_clk, tx_clk, mgmt_clk, SRAMs, PHYs and partitions (P20); the top's tree database of P19 passes at SS and FF |
-| four-state run after reset (`make xcheck-LEVEL`) | pass on the final netlists of P20 at the top (795 core cycles and 7 register accesses, every handshake known) and of the release run at every level; pass on the RTL; fails on a planted unknown |
-| scan shift through every chain (`make scan-shift-LEVEL`) | pass on the final netlists of P20 at the top (9 chains, 9,867 shifts) and of the release run at every level; fails on a cut chain |
+| keep-outs and strap rule, routed top (`make check-routed`) | pass on the final top of P24 (67,585 checks), as on P20, P19, P16 and P15; fails on the planted wire and cell of `scripts/make_bad_routed.tcl` |
+| clock report (`make clock-report-LEVEL`) | on the final databases, with the routed wires read back as SPEF: passes at SS and FF at every level. `bank_slice` and `front_end` (P22; `front_end` SS -20.8 to +25.7 ps about the mean, P19 -31.0 to +34.6 ps); the top (P24; rx_clk -21.8 to +20.4 ps at SS and -16.3 to +22.2 ps at FF, P20 -22.8 to +87.7 ps) |
+| four-state run after reset (`make xcheck-LEVEL`) | pass on the final netlists of P24 at every level (`CHECK_STAGE=6_final`; 795 core cycles and 7 register accesses, every handshake known); pass on the RTL; fails on a planted unknown |
+| scan shift through every chain (`make scan-shift-LEVEL`) | pass on the final netlists of P24 at the top (9 chains, 9,867 shifts, 40,640 scan flops, none outside a chain) and of the release run at every level; fails on a cut chain |
 | bump feed points (`make power-sources`) | every bump lands on an M9 strap of its rail, three of each rail over each PHY, and each pad feeds every strap of its rail under it at points 2 um apart; the committed file comes from the grid of run P19 (the same grid as P10); fails on a grid with a strap removed |
-| flat timing (`make flat-timing`) | FLAT PASS on P20: func setup +8.4 ps at SS, hold +2.7 ps at FF, PHY paths met, nothing unannotated (P19: setup -16.3 ps); fails on a partition without parasitics |
-| flat against the partitions' views (`make flat-compare`) | COMPARE FAIL on P20: optimistic by up to 13.6 ps at 41 pins for setup at SS, every one with over 500 ps of slack, none at FF (P16: 34 pins, up to 16.3 ps); `make flat-compare-bad` (bank outputs 40% faster) is caught |
+| flat timing (`make flat-timing`) | FLAT PASS on P24: func setup +16.6 ps at SS, hold +0.6 ps at FF, PHY paths met (hold at least +5.7 ps), nothing unannotated (P20: setup +8.4 ps, hold +2.7 ps); fails on a partition without parasitics |
+| flat against the partitions' views (`make flat-compare`) | COMPARE PASS on P24: 2,103 partition pins, flat minus views -4.9 to +4.9 ps at SS and -4.4 to +5.6 ps at FF, none optimistic by more than 5 ps (P20: 41 pins optimistic, up to 13.6 ps); `make flat-compare-bad` (bank outputs 40% faster) was caught on the views of P19 and P16, and was not run on P24 |
 | Murphi models (`make model`) | no error, liveness proved, 87 s |
 
 Known weaknesses: the latency figure of 16 uses the bench's rule of counting
