@@ -120,3 +120,6 @@ late leaves of seven more entries and repaired to setup +26.5 ps and hold
 +5.0 ps on its estimate. The final stage then reported setup +10.7 ps at
 SS and hold -12.0 ps at SS and -22.0 ps at FF, so the second round's
 routed result misses hold.
+
+The partitions of this run entered the main line with run P24, whose top
+is built on their views (runs/p24_clock_vt.rst).
