@@ -451,6 +451,17 @@ clock tree on. Area is the standard-cell area.
      -
      - not kept
      - ``p24_clock_vt.rst``
+   * - P25
+     - every level from RTL, ``make signoff`` in a clean checkout (release 1.1); databases equal to P22's partitions and P24's top
+     - final GDS, sign-off at every level, own checks
+     - top +12.5 (sign-off +19.4); ``front_end`` sign-off +2.9, ``bank_slice`` +12.8
+     - 0
+     - top +2.0 at FF (sign-off +2.0); ``front_end`` +3.6, ``bank_slice`` +2.7
+     - 0
+     - 0 router violations
+     -
+     - not kept
+     - ``release_1.1.rst``
    * - S32, S64
      - ``front_end`` synthesis at 32 and 64 entries, ``ext_queue`` of 16
      - synthesis
@@ -488,12 +499,9 @@ Pictures in this folder:
    * - ``front_end_place.png``, ``bank_slice_place.png``
      - P3 (``bank_slice`` unchanged since P2), detailed placement
      - ``flow/image.py``
-   * - ``bank_slice_route.png``, ``front_end_route.png``
-     - P13, final GDS
+   * - ``bank_slice_route.png``, ``front_end_route.png``,
+       ``lab_top_route.png``
+     - P25, final GDS
      - ``flow/route_image.py`` (signal wiring by layer, M5 to M9 supply,
-       die, SRAM outlines with names; ``make RUN_NAME=P13
+       die, SRAM outlines with names; ``make RUN_NAME=P25
        build/LEVEL/reports/route.png``)
-   * - ``lab_top_route.png``
-     - P24, final GDS
-     - ``flow/route_image.py`` (``make RUN_NAME=P24
-       build/lab_top/reports/route.png``)

@@ -12,29 +12,22 @@ clock, with 875 MHz PHY word clocks and a 100 MHz management clock, as a top
 level `lab_top` with two hardened partitions, `front_end` (once) and
 `bank_slice` (four times), 21 SRAM macros and two black-box PHY macros.
 
-![lab_top routed, run P24](runs/lab_top_route.png)
+![lab_top routed, run P25](runs/lab_top_route.png)
 
-`lab_top` routed in run P24 (commit `ca39255`), drawn from its final GDS:
-RX PHY west, `front_end` column, bank rows north and south of the spine
-band, reorder-buffer macros and TX PHY east. The pictures of the routed
-partitions, runs/bank_slice_route.png and runs/front_end_route.png, are
-of run P13; the partitions of P22 that the top now uses were not redrawn.
+`lab_top` routed in run P25, the release run of release 1.1, drawn from its
+final GDS: RX PHY west, `front_end` column, bank rows north and south of
+the spine band, reorder-buffer macros and TX PHY east. The routed
+partitions of the same run are drawn in runs/bank_slice_route.png and
+runs/front_end_route.png.
 
-**Not signed off in one run.** Release 1.0 is the tagged commit `v1.0`
-(runs/release_1.0.rst). Every level now gives SIGNOFF PASS, and every one
-of the project's own checks passes, but on databases built in several
-runs with stages held by `make -o`, not by one `make signoff` from an
-empty build folder. Run P22 (runs/p22_clock_skew.rst) rebuilt both
-partitions with a skew step on their routed clock trees and views taken
-at their pins; both give SIGNOFF PASS, and `front_end` passes the clock
-report. Run P24 (runs/p24_clock_vt.rst) rebuilt the top on those views
-from its routed database of P22, with threshold swaps of late and early
-clock leaves and a third ECO round: the top gives SIGNOFF PASS (setup
-+19.4 ps at SS, hold +2.0 ps at FF), its clock report passes (rx_clk
--21.8 to +20.4 ps about the mean at SS), flat timing passes, and flat
-timing agrees with the partitions' views (COMPARE PASS). Run P23 on the
-way there missed the slew limit at six pins (326.5 ps against 320 ps).
-`signoff/pending` holds no row.
+**Signed off.** Release 1.1 (runs/release_1.1.rst) is one `make signoff`
+from a clean checkout of commit `862a90e` with an empty build folder, run
+P25. It gives SIGNOFF PASS at every level, and every one of the project's
+own checks in it passes. Its databases equal, stage by stage, those of
+run P22 for the partitions (runs/p22_clock_skew.rst) and run P24 for the
+top (runs/p24_clock_vt.rst), which had been built with stages held by
+`make -o`. `signoff/pending` holds no row. Release 1.0 (tag `v1.0`,
+runs/release_1.0.rst) was not signed off.
 
 The top's core_clk trunk climbs in the plain channel between the bank
 columns, the tree stage delays registers that come out early under their
@@ -45,9 +38,9 @@ strap under it (doc/integration.rst, Bump positions).
 
 ## Targets and results
 
-Figures come from the sign-off command on the final layouts of run P22
-for the partitions (commit `50cebd7`) and of run P24 for the top (commit
-`ca39255`), unless the row names another run. Setup is at SS (0.63 V, 100 C)
+Figures come from the sign-off command on the final layouts of run P25
+(release 1.1), which equal those of run P22 for the partitions and of run
+P24 for the top, unless the row names another run. Setup is at SS (0.63 V, 100 C)
 with 5% OCV, hold at FF, unless the row says otherwise.
 
 | target | specification | measured | from |
@@ -129,21 +122,21 @@ Verilator, Icarus Verilog, KLayout, Python 3, and rumur (Debian package, for
 
 | check | state |
 |---|---|
-| `signoff`, `bank_slice` (run P22) | **SIGNOFF PASS**, 28 checks passed, 6 not applicable (setup +12.8 ps at SS, hold +2.7 ps at FF) |
-| `signoff`, `front_end` (run P22) | **SIGNOFF PASS**, 28 checks passed, 6 not applicable (setup +2.9 ps at SS, hold +3.6 ps at FF) |
-| `signoff`, `lab_top` (run P24) | **SIGNOFF PASS**, 30 checks passed, 4 not applicable (setup +19.4 ps at SS, hold +2.0 ps at FF, port-register skew 20.7 ps, clock slew 44.6 ps, IR 1.399%). P20: SIGNOFF PASS (setup +10.9 ps, hold +3.1 ps). Release 1.0 (run P15): SIGNOFF OPEN on slack, clocks, electrical and ir |
+| `signoff`, `bank_slice` (run P25, release 1.1) | **SIGNOFF PASS**, 28 checks passed, 6 not applicable (setup +12.8 ps at SS, hold +2.7 ps at FF), as in P22; at the release bars (`--release`) SIGNOFF PASS, 29 passed |
+| `signoff`, `front_end` (run P25, release 1.1) | **SIGNOFF PASS**, 28 checks passed, 6 not applicable (setup +2.9 ps at SS, hold +3.6 ps at FF), as in P22; at the release bars SIGNOFF PASS, 29 passed |
+| `signoff`, `lab_top` (run P25, release 1.1) | **SIGNOFF PASS**, 30 checks passed, 4 not applicable (setup +19.4 ps at SS, hold +2.0 ps at FF, port-register skew 20.7 ps, clock slew 44.6 ps, IR 1.399%), as in P24; not run at the release bars. Release 1.0 (run P15): SIGNOFF OPEN on slack, clocks, electrical and ir |
 | `signoff` mutants, `lab_top` | pass on the RTL: 29 of 30 caught over all modules (at least 26) and 20 of 20 in control logic (at least 14). The survivor, the write clock of one write-buffer macro inverted, cannot change a port (integration notes, Known weaknesses). |
 | coverage | 100% of lines and branches at every level; in CI |
 | planted faults (`signoff/faults.toml`) | 9 of 9 caught; `tx_ready_margin` (`tx_ready` with two entries free) is caught only by `test=backpressure`, whose slower `tx_clk` fills `tx_fifo` to its last entry |
-| hand-off views (`make handoff-LEVEL`) | built and checked from the final databases of P22 for both partitions and of P24 for the top (whose views come from `flow/views_top.tcl`, see doc/integration.rst, Top views) |
-| floorplan and scan settings (`make check-floorplan`) | release run: pass at every level (top 67,020 checks); fails on the bad database of `scripts/make_bad_floorplan.tcl` |
-| keep-outs and strap rule, routed top (`make check-routed`) | pass on the final top of P24 (67,585 checks), as on P20, P19, P16 and P15; fails on the planted wire and cell of `scripts/make_bad_routed.tcl` |
-| clock report (`make clock-report-LEVEL`) | on the final databases, with the routed wires read back as SPEF: passes at SS and FF at every level. `bank_slice` and `front_end` (P22; `front_end` SS -20.8 to +25.7 ps about the mean, P19 -31.0 to +34.6 ps); the top (P24; rx_clk -21.8 to +20.4 ps at SS and -16.3 to +22.2 ps at FF, P20 -22.8 to +87.7 ps) |
-| four-state run after reset (`make xcheck-LEVEL`) | pass on the final netlists of P24 at every level (`CHECK_STAGE=6_final`; 795 core cycles and 7 register accesses, every handshake known); pass on the RTL; fails on a planted unknown |
-| scan shift through every chain (`make scan-shift-LEVEL`) | pass on the final netlists of P24 at the top (9 chains, 9,867 shifts, 40,640 scan flops, none outside a chain) and of the release run at every level; fails on a cut chain |
+| hand-off views (`make handoff-LEVEL`) | built and checked from the final databases of P25 at every level (whose views come from `flow/views_top.tcl`, see doc/integration.rst, Top views) |
+| floorplan and scan settings (`make check-floorplan`) | P25: pass at every level (top 67,020 checks); fails on the bad database of `scripts/make_bad_floorplan.tcl` |
+| keep-outs and strap rule, routed top (`make check-routed`) | pass on the final top of P25 (67,585 checks), as on P24, P20, P19, P16 and P15; fails on the planted wire and cell of `scripts/make_bad_routed.tcl` |
+| clock report (`make clock-report-LEVEL`) | on the final databases, with the routed wires read back as SPEF: passes at SS and FF at every level in P25, as in P22 and P24. `bank_slice` and `front_end` (P22; `front_end` SS -20.8 to +25.7 ps about the mean, P19 -31.0 to +34.6 ps); the top (P24; rx_clk -21.8 to +20.4 ps at SS and -16.3 to +22.2 ps at FF, P20 -22.8 to +87.7 ps) |
+| four-state run after reset (`make xcheck-LEVEL`) | pass on the final netlists of P25 at every level (`CHECK_STAGE=6_final`; 795 core cycles and 7 register accesses, every handshake known); pass on the RTL; fails on a planted unknown |
+| scan shift through every chain (`make scan-shift-LEVEL`) | pass on the final netlists of P25 at every level (top: 9 chains, 9,867 shifts, 40,640 scan flops, none outside a chain); fails on a cut chain |
 | bump feed points (`make power-sources`) | every bump lands on an M9 strap of its rail, three of each rail over each PHY, and each pad feeds every strap of its rail under it at points 2 um apart; the committed file comes from the grid of run P19 (the same grid as P10); fails on a grid with a strap removed |
-| flat timing (`make flat-timing`) | FLAT PASS on P24: func setup +16.6 ps at SS, hold +0.6 ps at FF, PHY paths met (hold at least +5.7 ps), nothing unannotated (P20: setup +8.4 ps, hold +2.7 ps); fails on a partition without parasitics |
-| flat against the partitions' views (`make flat-compare`) | COMPARE PASS on P24: 2,103 partition pins, flat minus views -4.9 to +4.9 ps at SS and -4.4 to +5.6 ps at FF, none optimistic by more than 5 ps (P20: 41 pins optimistic, up to 13.6 ps); `make flat-compare-bad` (bank outputs 40% faster) was caught on the views of P19 and P16, and was not run on P24 |
+| flat timing (`make flat-timing`) | FLAT PASS on P25 and P24: func setup +16.6 ps at SS, hold +0.6 ps at FF, PHY paths met (hold at least +5.7 ps), nothing unannotated (P20: setup +8.4 ps, hold +2.7 ps); fails on a partition without parasitics |
+| flat against the partitions' views (`make flat-compare`) | COMPARE PASS on P25 and P24: 2,103 partition pins, flat minus views -4.9 to +4.9 ps at SS and -4.4 to +5.6 ps at FF, none optimistic by more than 5 ps (P20: 41 pins optimistic, up to 13.6 ps); `make flat-compare-bad` (bank outputs 40% faster) is caught on the views of P24 (612 pins optimistic at SS, up to 186.7 ps), as on P19 and P16 |
 | Murphi models (`make model`) | no error, liveness proved, 87 s |
 
 Known weaknesses: the latency figure of 16 uses the bench's rule of counting
