@@ -35,9 +35,13 @@ module domain_flush #(
   always @(posedge clk)
     foreign_held <= foreign;
 
+  // the own reset stops the side at its first edge, before flush rises, so
+  // that no pointer or toggle moves there and reaches the other side ahead of
+  // the flush level
+  assign run   = rst_n && !flush && !foreign && !foreign_held;
+
   // clear the own pointers only CLEAR_AT cycles into the flush, once the other
   // side has stopped reading them, because they jump to zero
-  assign run   = !flush && !foreign && !foreign_held;
   assign clear = (flush && count >= CLEAR_AT) || foreign_held;
 
 endmodule

@@ -57,3 +57,49 @@ $(BAD_DIR)/credit_unknown.v: $(call check_netlist,bank_slice)
 xcheck-bad: $(BAD_DIR)/credit_unknown.v $(CHECK_CELLS)
 	! XCHECK_DIR=$(BAD_DIR) CELL_MODELS=$(CHECK_CELLS) scripts/xcheck.sh bank_slice $<
 	grep -q "u_bank0/controls unknown" $(BAD_DIR)/xcheck_bank_slice/run.log
+
+# no pointer or toggle of a side moves at the first edge of that side's own reset, in each user of domain_flush
+FIRST_EDGE_DIR = $(BUILD_DIR)/checks/first_edge
+first_edge_units = rtl/rx_fifo.v rtl/tx_fifo.v rtl/reg_port.v rtl/csr_block.v rtl/sync_cell.v rtl/clock_gate.v
+first_edge_cells = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: first-edge first-edge-bad
+first-edge:
+	@mkdir -p $(FIRST_EDGE_DIR)
+	iverilog -g2012 -s first_edge_tb -o $(FIRST_EDGE_DIR)/bench.vvp tb/first_edge_tb.v rtl/domain_flush.v \
+	  $(first_edge_units) $(first_edge_cells)
+	vvp -n $(FIRST_EDGE_DIR)/bench.vvp | tee $(FIRST_EDGE_DIR)/run.log
+	grep -E "^FIRST EDGE (PASS|FAIL)" $(FIRST_EDGE_DIR)/run.log | tail -n 1 | grep -q "^FIRST EDGE PASS"
+
+# the same bench on the flush whose run ignores the own reset, which must fail in all six cases
+first-edge-bad:
+	@mkdir -p $(FIRST_EDGE_DIR)
+	iverilog -g2012 -s first_edge_tb -o $(FIRST_EDGE_DIR)/bad.vvp tb/first_edge_tb.v tests/cases/domain_flush_unmended.v \
+	  $(first_edge_units) $(first_edge_cells)
+	vvp -n $(FIRST_EDGE_DIR)/bad.vvp | tee $(FIRST_EDGE_DIR)/bad.log
+	grep -E "^FIRST EDGE (PASS|FAIL)" $(FIRST_EDGE_DIR)/bad.log | tail -n 1 | grep -q "^FIRST EDGE FAIL: 6 of six cases"
+	@echo "first-edge-bad: the bench failed in all six cases"
+
+# SLVT cells against all standard cells, for each level and for the whole block, against the leakage budget's 25%
+SLVT_STAGE ?= 6_final
+SLVT_FRONT_END_DB ?= $(BUILD_DIR)/front_end/$(SLVT_STAGE).odb
+SLVT_BANK_SLICE_DB ?= $(BUILD_DIR)/bank_slice/$(SLVT_STAGE).odb
+SLVT_LAB_TOP_DB ?= $(BUILD_DIR)/lab_top/$(SLVT_STAGE).odb
+
+.PHONY: slvt-share slvt-share-bad
+slvt-share:
+	@mkdir -p $(BUILD_DIR)/checks
+	FRONT_END_DB=$(SLVT_FRONT_END_DB) BANK_SLICE_DB=$(SLVT_BANK_SLICE_DB) LAB_TOP_DB=$(SLVT_LAB_TOP_DB) \
+	  $(OPENROAD) scripts/slvt_share.tcl | tee $(BUILD_DIR)/checks/slvt_share.log
+
+# the placed bank_slice with every second cell swapped to SLVT, beside the placed front_end and top
+slvt_bad = $(BUILD_DIR)/bank_slice/checks/bad_slvt
+slvt-share-bad:
+	@mkdir -p $(slvt_bad)
+	PLACED_DB=$(BUILD_DIR)/bank_slice/3_3_place.odb BAD_DB=$(slvt_bad)/3_3_place.odb \
+	  $(OPENROAD) scripts/make_bad_slvt.tcl > $(slvt_bad)/make_bad.log 2>&1
+	! FRONT_END_DB=$(BUILD_DIR)/front_end/3_2_scan_stitch.odb BANK_SLICE_DB=$(slvt_bad)/3_3_place.odb \
+	  LAB_TOP_DB=$(BUILD_DIR)/lab_top/3_3_place.odb $(OPENROAD) scripts/slvt_share.tcl > $(slvt_bad)/slvt_share.log 2>&1
+	grep -q "^FAIL bank_slice" $(slvt_bad)/slvt_share.log
+	grep -q "^SLVT FAIL" $(slvt_bad)/slvt_share.log
+	@echo "slvt-share-bad: the check failed on the swapped bank_slice"

@@ -49,6 +49,7 @@ flow_checks() {
     step check-floorplan-bad make NUM_THREADS="$threads" check-floorplan-bad
     step check-floorplan-lanes-bad make NUM_THREADS="$threads" check-floorplan-lanes-bad
     step check-routed-bad make NUM_THREADS="$threads" check-routed-bad
+    step slvt-share-bad make NUM_THREADS="$threads" slvt-share-bad
     step power-sources-bad make NUM_THREADS="$threads" POWER_DB=build/lab_top/2_3_pdn.odb power-sources-bad
     step scan-shift-bad make NUM_THREADS="$threads" scan-shift-bad
     step xcheck-bad make NUM_THREADS="$threads" xcheck-bad
@@ -60,6 +61,8 @@ flow_checks() {
 
 step model-selftest python3 model/lab_model.py --self-test
 step xcheck-rtl make xcheck-rtl
+step first-edge make first-edge
+step first-edge-bad make first-edge-bad
 function_checks > build/ci/function.out 2>&1 &
 flow_checks
 wait

@@ -32,27 +32,40 @@ verdict() {
     tail -n 1 $log | grep -q '^SIGNOFF PASS'
 }
 
-# partitions, then the top on their views
+# partitions, then the top on their views while the partitions are signed off and checked
 step flow-partitions make -j 2 NUM_THREADS="$threads" final-front_end final-bank_slice
-step signoff-front-end verdict front_end &
-step signoff-bank-slice verdict bank_slice &
+partition_checks() {
+    step signoff-front-end verdict front_end &
+    step signoff-bank-slice verdict bank_slice &
+    wait
+
+    # no second make runs on the build folder until the top's make has read the partitions' views
+    for level in front_end bank_slice; do
+        step scan-shift-$level make CHECK_STAGE=6_final scan-shift-$level
+        step xcheck-$level make CHECK_STAGE=6_final xcheck-$level
+        step clock-report-$level make CLOCK_STAGE=6_final clock-report-$level
+    done
+}
+partition_checks &
 step flow-top make NUM_THREADS="$threads" final-lab_top
 wait
-step signoff-lab-top verdict lab_top
 
-# own checks on the final databases
-for level in front_end bank_slice lab_top; do
-    step scan-shift-$level make CHECK_STAGE=6_final scan-shift-$level
-    step xcheck-$level make CHECK_STAGE=6_final xcheck-$level
-    step clock-report-$level make CLOCK_STAGE=6_final clock-report-$level
-done
+# the top's own checks on its final database while the sign-off command runs on it
+step signoff-lab-top verdict lab_top &
+step scan-shift-lab_top make CHECK_STAGE=6_final scan-shift-lab_top
+step xcheck-lab_top make CHECK_STAGE=6_final xcheck-lab_top
+step clock-report-lab_top make CLOCK_STAGE=6_final clock-report-lab_top
 step floorplan make check-floorplan
 step keepouts-routed make check-routed
+step slvt-share make slvt-share
+step power-sources make POWER_DB=build/lab_top/6_final.odb POWER_TOML=$out/lab_top.power.toml power-sources
+step power-sources-committed cmp $out/lab_top.power.toml signoff/lab_top.power.toml
+wait
+
+# flat timing and the PHY drop read the sign-off command's results
 step flat-timing make flat-timing
 step flat-compare make flat-compare
 step phy-drop make phy-drop
-step power-sources make POWER_DB=build/lab_top/6_final.odb POWER_TOML=$out/lab_top.power.toml power-sources
-step power-sources-committed cmp $out/lab_top.power.toml signoff/lab_top.power.toml
 
 passed=$(grep -l '^ok' $out/*.result | wc -l)
 failed=$(grep -l '^FAIL' $out/*.result | wc -l)
