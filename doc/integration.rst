@@ -11,8 +11,11 @@ block routes signals on M1 to M7 and carries its power on M8 and M9. The
 behaviour at the ports is specified in *LAB interface*, and the floorplan and
 budgets are derived in *LAB implementation plan and specification*.
 
-The block is not signed off (see Known weaknesses). The views listed under
-Hand-off views are built from the best routed database of each level.
+Release 1.1 is signed off. One ``make signoff`` from a clean checkout with
+an empty build folder (run P25) gives SIGNOFF PASS at every level, and every
+one of the project's own checks in it passes. The views listed under
+Hand-off views are built from the final routed database of each level of
+that run.
 
 Outline and layers
 ==================
@@ -175,8 +178,9 @@ The macros delivered must match the views that the project writes:
      - requirement on the delivered macro
    * - ``serdes_rx_phy``
      - launches ``rx_data[255:0]`` and ``rx_valid`` 150 ps after its
-       ``word_clk`` pin rises at every corner, and launches no word more
-       than four word cycles after it samples ``rx_pause`` high
+       ``word_clk`` pin rises at every corner, samples ``rx_pause`` at that
+       pin with 60 ps setup and 20 ps hold, and launches no word more than
+       four word cycles after it samples ``rx_pause`` high
    * - ``serdes_tx_phy``
      - captures ``tx_data[255:0]`` and ``tx_valid`` at its ``word_clk`` pin
        with 90 ps setup and 20 ps hold, and takes a word in every cycle with
@@ -1181,15 +1185,9 @@ and -4.4 to +5.6 ps at FF, none optimistic by more than 5 ps.
 Known weaknesses
 ================
 
-The block is not signed off in one run. Release 1.0 delivers the final
-databases of run P13 for ``bank_slice`` and ``front_end``, which give
-SIGNOFF PASS, and of run P15 for ``lab_top``, which does not. Run P22
-rebuilt both partitions (SIGNOFF PASS), and run P24 rebuilt the top on
-their views from its routed database of P22: it gives SIGNOFF PASS, its
-clock report passes, flat timing passes and agrees with the partitions'
-views. These databases come from several runs with stages held by
-``make -o`` (see runs/p24_clock_vt.rst), not from one ``make signoff`` in
-an empty build folder. The figures below are those of P24 unless marked.
+The databases of release 1.1 (run P25) equal, stage by stage, those of run
+P22 for ``bank_slice`` and ``front_end`` and of run P24 for ``lab_top``, so
+the figures below are those of P24 unless marked.
 
 .. list-table::
    :header-rows: 1

@@ -172,7 +172,7 @@ PHY pins
    * - ``u_rx_phy/rx_pause``
      - in
      - 1
-     - sampled at ``word_clk``
+     - sampled at ``word_clk`` with 60 ps setup and 20 ps hold
    * - ``u_tx_phy/word_clk``
      - in
      - 1
@@ -471,16 +471,19 @@ edge.
    a write, ``reg_wdata``, and holds all four steady until it samples
    ``reg_ack`` high.
 2. An access starts at an edge at which ``reg_req`` is high, no access is in
-   progress, both sides of the port are out of reset, and ``reg_req`` has
-   been sampled low at some edge since the last ``reg_ack``. A mgmt reset
-   clears that condition, so a ``reg_req`` that is high after the reset
-   starts a new access. A new access never starts in the cycle after
-   ``reg_ack``.
+   progress, both sides of the port are out of reset as the mgmt side sees
+   them, and ``reg_req`` has been sampled low at some edge since the last
+   ``reg_ack``. A mgmt reset clears that condition, so a ``reg_req`` that is
+   high after the reset starts a new access. A new access never starts in
+   the cycle after ``reg_ack``. The mgmt side sees a core reset a few edges
+   late, and an access that starts in that time ends as the ``core_rst_n``
+   row of Resets states.
 3. ``reg_ack`` is high for exactly one cycle per access. ``reg_rdata`` and
    ``reg_error`` change only at the edge at which ``reg_ack`` rises and hold
-   until the next one, and a mgmt reset sets both to zero. ``reg_rdata`` is
-   zero in the acknowledge of a write, of an unmapped address and of an
-   access ended by a core reset.
+   until the next one, and a mgmt reset sets both to zero at the first
+   ``mgmt_clk`` edge after it falls. ``reg_rdata`` is zero in the
+   acknowledge of a write, of an unmapped address and of an access ended by
+   a core reset.
 4. The requester lowers ``reg_req`` after it samples ``reg_ack`` and keeps it
    low for at least one edge before the next access.
 
@@ -534,7 +537,8 @@ Registers
      - ``MEM_ERRORS``
      - RO, a write clears
      - 0, core reset
-     - external responses with ``mem_rsp_error``, 32 bits, saturating
+     - external responses with ``mem_rsp_error`` that answer a read, 32
+       bits, saturating
 
 A write that clears a counter ignores ``reg_wdata``. A counter read that
 starts at least 64 ``core_clk`` cycles after the last event that it counts,
@@ -573,8 +577,11 @@ another domain, has its full effect on that domain.
        so ``WINDOW_BASE`` must be written again. The DRAM controller is reset
        with ``core_rst_n``. A register access in progress gets its
        ``reg_ack`` within 16 ``mgmt_clk`` cycles, with ``reg_error`` high
-       unless it had completed before the reset reached the mgmt side. One
-       requested later waits until the core side is out of reset.
+       unless it had completed before the reset reached the mgmt side. So
+       may one first sampled at one of the first four ``mgmt_clk`` edges
+       after ``core_rst_n`` falls. It starts before the mgmt side sees the
+       reset and performs nothing. One requested later waits until the core
+       side is out of reset.
    * - ``tx_rst_n``
      - The TX PHY may capture one more word at the first ``tx_clk`` edge
        after ``tx_rst_n`` falls, and ``tx_valid`` is low from the next edge
@@ -638,10 +645,12 @@ discarded and counted in ``RSP_DISCARDS``, which reads 1 afterwards. A
 
 On the register port, an access may be requested at any time, including
 during a reset of either domain and in the first ``mgmt_clk`` cycle after
-``mgmt_rst_n`` rises. It is held until both sides are out of reset and the
-reset handshakes have completed, and is then performed once and
-acknowledged. ``reg_ack`` then rises within 32 ``mgmt_clk`` cycles after the
-later of the request and the rise of the last reset.
+``mgmt_rst_n`` rises. Apart from an access that starts before the mgmt side
+sees a core reset (row ``core_rst_n`` above), it is held until both sides
+are out of reset and the reset handshakes have completed, and is then
+performed once and acknowledged. ``reg_ack`` then rises within 32
+``mgmt_clk`` cycles after the later of the request and the rise of the last
+reset.
 
 After a tx reset, the first response sent is the one after the lost run, and
 it leaves within 32 ``tx_clk`` cycles after ``tx_rst_n`` rises if it is

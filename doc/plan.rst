@@ -64,7 +64,9 @@ synchronous flush. The asynchronous output of a
 
 Partition resets: the top passes its synchronized ``core_clk`` reset to each
 partition's ``rst_n`` port (synchronous, active low), which the partition
-registers before use.
+registers before use. Its outputs are therefore quiet from the second edge
+at which it samples ``rst_n`` low, and ``front_end`` takes a command from
+the second edge at which it samples ``rst_n`` high.
 
 Clock trees
 ===========
@@ -283,7 +285,8 @@ bus with the command of that cycle (``req_owner``):
      - meaning
    * - 0 to 3
      - bank 0 to 3: the bank of a read issued at I; for a cycle with no read,
-       the banks in rotation
+       bank n mod 4, where n counts every ``core_clk`` cycle from the reset,
+       read cycles included
    * - 4
      - head: a read forwarded from the write buffer, injected at the head
    * - 5
@@ -374,6 +377,9 @@ that is sent always has a place.
      - 4, counted in ``ext_queue``
      - the DRAM controller takes a request (``mem_credit``)
 
+``rx_fifo`` can use a returned credit from the edge after the one at which
+it samples ``cmd_credit``.
+
 Partition ports
 ===============
 
@@ -428,7 +434,8 @@ wide (``slot``, 0 to 63).
      - 1, 7, 12, 4, 2, 1, 1
      - reorder buffer allocation: response opcode and status (the low two
        bits of the response's status; the front end makes no other code), done at once
-       (writes and errors), awaiting external data (external reads)
+       (writes and errors), awaiting external data (external reads that
+       are not forwarded)
    * - ``rob_credit``
      - in
      - 1
