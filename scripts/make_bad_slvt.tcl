@@ -6,7 +6,7 @@ set swapped 0
 set seen 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isFiller] || ![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> cell vt]} {
+  if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP" || ![regexp {^(.*)_ASAP7_75t_(R|L)$} [$master getName] -> cell vt]} {
     continue
   }
   if {[incr seen] % 2} {

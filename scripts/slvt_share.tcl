@@ -2,7 +2,7 @@
 set limit 25.0
 set failures 0
 
-# standard cells of one database by flavour; fillers and macros are not cells here
+# standard cells of one database by flavour; fillers, well taps and macros are not counted
 proc flavour_counts {path} {
   if {![file readable $path]} {
     error "no database $path"
@@ -15,7 +15,7 @@ proc flavour_counts {path} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
-      if {![$master isFiller]} {
+      if {![$master isFiller] && [$master getType] ne "CORE_WELLTAP"} {
         dict incr counts $vt
       }
     } else {
