@@ -147,8 +147,14 @@ dict for {head leaves} $chains {
     [join $leaves ", "] $offset $gain $count [llength $chain] $left]
 }
 
-# the router keeps the guides of the nets that the changes leave alone
+# the router keeps the guides of the nets that the changes leave alone. It loads them for the estimate, without
+# which the buffer insertion stopped at GRT-0703 (no segment at the pin position).
 global_route -start_incremental
+grt::have_routes
+estimate_parasitics -global_routing
+foreach corner_name $corners {
+  read_spef -corner $corner_name $build/5_4_eco3.spef
+}
 
 # the legalizer's grid is built with every cell locked, since buffer insertion places through it (SIGFPE in
 # dpl::Opendp::pointOffMacro without it, as in the ECO rounds)
