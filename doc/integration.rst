@@ -11,11 +11,13 @@ block routes signals on M1 to M7 and carries its power on M8 and M9. The
 behaviour at the ports is specified in *LAB interface*, and the floorplan and
 budgets are derived in *LAB implementation plan and specification*.
 
-Release 1.1 is signed off. One ``make signoff`` from a clean checkout with
-an empty build folder (run P25) gives SIGNOFF PASS at every level, and every
-one of the project's own checks in it passes. The views listed under
-Hand-off views are built from the final routed database of each level of
-that run.
+Release 1.2 gives SIGNOFF PASS at every level, in runs P26 (every level
+from the RTL) and P27 (the top again from its far-tap stage). Of the
+project's own checks in P27, the top's clock report fails on rx_clk (see
+Known weaknesses) and every other one passes. The delivered databases are
+the final routed databases of the partitions of P26 and the top of P27.
+The views listed under Hand-off views are built from them by ``make
+handoff``, which was last run on release 1.1.
 
 Outline and layers
 ==================
@@ -1185,9 +1187,8 @@ and -4.4 to +5.6 ps at FF, none optimistic by more than 5 ps.
 Known weaknesses
 ================
 
-The databases of release 1.1 (run P25) equal, stage by stage, those of run
-P22 for ``bank_slice`` and ``front_end`` and of run P24 for ``lab_top``, so
-the figures below are those of P24 unless marked.
+The partitions of release 1.2 (run P26) equal, stage by stage, those of
+run P22. The figures below are those of the top of run P27 unless marked.
 
 .. list-table::
    :header-rows: 1
@@ -1195,25 +1196,27 @@ the figures below are those of P24 unless marked.
    * - item
      - state
    * - top setup
-     - met with +19.4 ps at SS (flow report +12.5 ps); hold +2.0 ps at
+     - met with +7.0 ps at SS (flow report +8.5 ps); hold +3.0 ps at
        FF. The paths from the ``mem_req_ready`` input (500 ps external
-       budget) to the request queue of ``u_mem_slice`` are the closest
+       budget) to the request queue of ``u_mem_slice`` were the closest
+       in release 1.1 (+19.4 ps); those of P27 were not read
    * - flat timing
-     - met: ``func`` setup +16.6 ps at SS, hold +0.6 ps at FF, PHY paths
-       met (hold at least +5.7 ps). Hold inside the partitions has little
+     - met: ``func`` setup +5.3 ps at SS, hold +2.7 ps at FF, PHY paths
+       met (hold at least +5.0 ps). Hold inside the partitions has little
        margin at FF (``front_end`` +3.6 ps alone)
    * - partition views against flat timing
-     - no pin optimistic by more than 5 ps (``func`` SS -4.9 to +4.9 ps,
-       FF -4.4 to +5.6 ps); the largest differences are the bank
-       ``free_valid`` and ``free_slot`` outputs, within 0.6 ps of the
-       tolerance
+     - no pin optimistic by more than 5 ps (``func`` SS -4.7 to +4.8 ps,
+       FF -3.5 to +5.0 ps); the largest differences are the bank
+       ``free_slot`` outputs, at the tolerance
    * - top clocks
-     - the clock report passes at SS and FF (rx_clk -21.8 to +20.4 ps about
-       its mean at SS). It takes 37 clock buffers in SLVT or RVT flavours
-       from the ECO's threshold swaps (``flow/clock_late.tcl``); the
-       rx_fifo entries' south leaves remain the latest registers, since
-       each entry's clock gate drives registers spread over the RX
-       column's 200 um
+     - the clock report fails on rx_clk, -21.5 to +73.1 ps about its mean
+       at SS and -14.7 to +80.1 ps at FF against 30 ps. The nine late
+       registers (the rx reset synchronizer and ``u_rx_fifo.u_rx_flush``)
+       are placed in the spine band, east of the ``front_end`` column,
+       and their tap's hop from the rx_clk trunk runs around the column.
+       The sign-off command's port-register skew (25.7 ps at SS against
+       55.6 ps) and clock slew pass. Those registers' paths are timed
+       with their real arrival at sign-off and in flat timing
    * - top mutants
      - the check passes with 29 of 30 caught. The survivor inverts the
        write clock of ``u_write_buffer.u_high``. Its write inputs come from

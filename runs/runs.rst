@@ -462,6 +462,28 @@ clock tree on. Area is the standard-cell area.
      -
      - not kept
      - ``release_1.1.rst``
+   * - P26
+     - every level, ``make signoff`` with the ``domain_flush`` mend (partitions unchanged, new top)
+     - final GDS; partitions SIGNOFF PASS; top stopped with ``electrical`` failed (clock slew 359.1 ps against 320 ps at one delay buffer's input) and the clock report failed (rx_clk +84.6 ps)
+     - top +8.5 (threshold swap stage); ``front_end`` sign-off +2.9, ``bank_slice`` +12.8
+     - 0
+     - top +4.0 at FF; ``front_end`` +3.6, ``bank_slice`` +2.7
+     - 0
+     - 0 router violations
+     -
+     - not kept
+     - ``release_1.2.rst``
+   * - P27
+     - ``lab_top`` from P26's threshold-swapped top with the far-tap stage, ``make signoff`` (release 1.2)
+     - final GDS, sign-off at every level, own checks (the clock report fails on rx_clk, +73.1 ps)
+     - top +8.5 (threshold swap stage; sign-off +7.0)
+     - 0
+     - top +4.0 at FF (sign-off +3.0)
+     - 0
+     - 0 router violations
+     -
+     - not kept
+     - ``release_1.2.rst``
    * - S32, S64
      - ``front_end`` synthesis at 32 and 64 entries, ``ext_queue`` of 16
      - synthesis
@@ -499,9 +521,11 @@ Pictures in this folder:
    * - ``front_end_place.png``, ``bank_slice_place.png``
      - P3 (``bank_slice`` unchanged since P2), detailed placement
      - ``flow/image.py``
-   * - ``bank_slice_route.png``, ``front_end_route.png``,
-       ``lab_top_route.png``
-     - P25, final GDS
+   * - ``lab_top_route.png``
+     - P27, final GDS
      - ``flow/route_image.py`` (signal wiring by layer, M5 to M9 supply,
-       die, SRAM outlines with names; ``make RUN_NAME=P25
+       die, SRAM outlines with names; ``make RUN_NAME=P27
        build/LEVEL/reports/route.png``)
+   * - ``bank_slice_route.png``, ``front_end_route.png``
+     - P26, final GDS (the partitions of release 1.2)
+     - ``flow/route_image.py``
