@@ -1,29 +1,27 @@
 set corners {SS FF}
 source flow/common.tcl
 
-# far trunk taps on the routed top
-# the tree stage balances each trunk tap by a chain of delay buffers at the tap, sized on the placement estimate
-# of the wire from the trunk. In run P26 the nine rx_clk registers of u_rx_fifo.u_rx_flush and the rx reset
-# synchronizer were placed in the spine band, 100 um east of the RX trunk. On the routed wires that hop took
-# 119 ps and 359 ps of slew at SS (limit 320 ps), and the tap's registers came 85 ps after the rx_clk register
-# mean, with every buffer of the chain already on SLVT from the ECO rounds. Here a clock hop whose far pin is over
-# the slew limit gets repeaters, and a late tap loses delay buffers from its chain. Both are sized on the extracted
-# wires: the router's estimate of the changed nets put the same tap 54 ps later after a repeater instead of
-# earlier, so it is not used. A hop of wire delay W split into k pieces is taken to keep W / k of it, plus
-# repeater_delay for each repeater, and the chain's first buffer to fall to the chain's median delay once its
-# input slew is repaired.
+# far clock hops on the routed top
+# the tree stage sizes each trunk tap's hop on the placement estimate, a straight wire from the trunk. A routed hop
+# can be much longer: the hop from the RX trunk (x = 49 um) to the tap of the rx reset synchronizer and
+# u_rx_fifo.u_rx_flush in the spine band (x = 151 um) cannot cross the front_end column, which blocks M1 to M6 and
+# leaves only the upright M7 above it, so it runs around the column's south end, about 290 um for a straight
+# distance of 103 um, and is over the slew limit at its far pin unless repeated.
+#
+# Here a clock hop whose far pin is over slew_limit at SS gets repeaters spaced along its global-route guides, the
+# path that the router takes. The guides are joined into a graph of touching boxes; the shortest chain of boxes
+# from the driver to the far pin, through the middle of each overlap, gives the path, so that each repeater lands
+# on the route and not on a partition between its ends. Slew grows with the square of a piece's length: pieces of
+# up to hop_limit keep it near a quarter of a 290 um hop's, and each repeater adds its own delay. The late tap
+# that the hop feeds is balanced afterwards, on this stage's extraction (flow/eco_trim.tcl).
 set slew_limit 280.0
-set hop_limit 60.0
-set late_limit 20.0
-set early_limit 22.0
-set repeater_delay 20.0
+set hop_limit 150.0
 
 read_db $build/5_5_vt.odb
 set ::clock_tree_built 1
 load_design
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set block [ord::get_db_block]
-source flow/clock_late.tcl
 
 # extracted wires, unchanged by the threshold swap stage
 foreach corner_name $corners {
@@ -31,58 +29,9 @@ foreach corner_name $corners {
 }
 report_stage tap_before
 
-proc leaf_means {} {
-  set means [dict create]
-  dict for {leaf entries} [clock_leaf_offsets] {
-    set sum 0.0
-    foreach entry $entries {
-      set sum [expr {$sum + [lindex $entry 1]}]
-    }
-    dict set means $leaf [expr {$sum / [llength $entries]}]
-  }
-  return $means
-}
-
-# the delay buffers of the single-sink chain above a leaf, nearest the trunk first
-proc delay_chain {leaf} {
-  set block [ord::get_db_block]
-  set chain {}
-  set net [$block findNet $leaf]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} break
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        incr sinks
-      }
-    }
-    if {[string match delay_* [$inst getName]] && $sinks == 1} {
-      set chain [linsert $chain 0 $inst]
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return $chain
-}
-
 proc pin_location {iterm} {
   lassign [$iterm getAvgXY] found x y
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
-
-# late taps and their chains, on the extraction
-set extracted [leaf_means]
-set chains [dict create]
-dict for {leaf offset} $extracted {
-  if {$offset <= $late_limit} continue
-  set chain [delay_chain $leaf]
-  if {![llength $chain]} {
-    puts [format "leaf %s +%.1f ps at SS has no delay chain" $leaf $offset]
-    continue
-  }
-  dict lappend chains [[lindex $chain 0] getName] $leaf
 }
 
 # clock hops over the slew limit
@@ -100,51 +49,115 @@ foreach net [$block getNets] {
   }
 }
 
-# expected change of each late tap, from the extracted arrivals before any change
-proc arrival {iterm} {
-  return [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-}
 proc pieces {length} {
   global hop_limit
-  return [expr {int(ceil($length / $hop_limit))}]
+  return [expr {max(1, int(ceil($length / $hop_limit)))}]
 }
+
 proc hop_length {net iterm} {
   set from [pin_location [$net getFirstOutput]]
   set to [pin_location $iterm]
   return [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
 }
-set removals [dict create]
-dict for {head leaves} $chains {
-  set chain [delay_chain [lindex $leaves 0]]
-  set offset -1e9
-  foreach leaf $leaves {
-    set offset [expr {max($offset, [dict get $extracted $leaf])}]
+
+# the hop's path along its guides, as a list of points in um from the driver to the pin
+proc guide_path {net iterm} {
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  set steps {}
-  foreach inst $chain {
-    lappend steps [expr {[arrival [$inst findITerm Y]] - [arrival [$inst findITerm A]]}]
+  if {![llength $boxes]} {
+    error "net [$net getName] has no global-route guides"
   }
-  set median [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
-  set gain 0.0
-  set input [[lindex $chain 0] findITerm A]
-  foreach hop $hops {
-    lassign $hop net_name iterm slew
-    if {$iterm ne $input} continue
-    set net [$block findNet $net_name]
-    set wire [expr {[arrival $iterm] - [arrival [$net getFirstOutput]]}]
-    set count [pieces [hop_length $net $iterm]]
-    set gain [expr {$wire - $wire / $count - ($count - 1) * $repeater_delay + [lindex $steps 0] - $median}]
+  lassign [[$net getFirstOutput] getAvgXY] found fx fy
+  lassign [$iterm getAvgXY] found tx ty
+  set count [llength $boxes]
+  # the box nearest each end
+  foreach end {from to} px [list $fx $tx] py [list $fy $ty] {
+    set best 1e30
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $boxes $i] x0 y0 x1 y1
+      set gap [expr {max(0, $x0 - $px, $px - $x1) + max(0, $y0 - $py, $py - $y1)}]
+      if {$gap < $best} {
+        set best $gap
+        set node($end) $i
+      }
+    }
   }
-  set left [expr {$offset - $gain}]
-  set count 0
-  foreach step [lreverse $steps] {
-    if {abs($left - $step) >= abs($left)} break
-    set left [expr {$left - $step}]
-    incr count
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $boxes $i] x0 y0 x1 y1
+    set centre($i) [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+    set distance($i) 1e30
+    set done($i) 0
   }
-  dict set removals $head [lrange $chain [expr {[llength $chain] - $count}] end]
-  puts [format "tap of %s: %+.1f ps at SS, %.1f ps expected from its hop, %d of %d delay buffers out, %+.1f ps expected" \
-    [join $leaves ", "] $offset $gain $count [llength $chain] $left]
+  # shortest chain of touching boxes, by the distance between their centres
+  set distance($node(from)) 0.0
+  set previous($node(from)) -1
+  while 1 {
+    set current -1
+    for {set i 0} {$i < $count} {incr i} {
+      if {!$done($i) && $distance($i) < 1e30 && ($current < 0 || $distance($i) < $distance($current))} {
+        set current $i
+      }
+    }
+    if {$current < 0 || $current == $node(to)} break
+    set done($current) 1
+    lassign [lindex $boxes $current] a0 b0 a1 b1
+    lassign $centre($current) cx cy
+    for {set i 0} {$i < $count} {incr i} {
+      if {$done($i)} continue
+      lassign [lindex $boxes $i] x0 y0 x1 y1
+      if {$x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1} {
+        lassign $centre($i) ix iy
+        set step [expr {$distance($current) + abs($ix - $cx) + abs($iy - $cy)}]
+        if {$step < $distance($i)} {
+          set distance($i) $step
+          set previous($i) $current
+        }
+      }
+    }
+  }
+  if {$distance($node(to)) >= 1e30} {
+    error "the guides of net [$net getName] do not join its driver to [[$iterm getInst] getName]"
+  }
+  set chain {}
+  for {set i $node(to)} {$i >= 0} {set i $previous($i)} {
+    set chain [linsert $chain 0 $i]
+  }
+  # through the middle of each overlap, so that the path stays inside the boxes
+  set points [list [list $fx $fy]]
+  for {set k 1} {$k < [llength $chain]} {incr k} {
+    lassign [lindex $boxes [lindex $chain [expr {$k - 1}]]] a0 b0 a1 b1
+    lassign [lindex $boxes [lindex $chain $k]] x0 y0 x1 y1
+    lappend points [list [expr {(max($a0, $x0) + min($a1, $x1)) / 2.0}] [expr {(max($b0, $y0) + min($b1, $y1)) / 2.0}]]
+  }
+  lappend points [list $tx $ty]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [lmap point $points {list [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]}]
+}
+proc path_length {points} {
+  set length 0.0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] x0 y0
+    lassign [lindex $points $i] x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+# the point at a given distance along the path
+proc path_point {points at} {
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] x0 y0
+    lassign [lindex $points $i] x1 y1
+    set piece [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$piece > 0 && $at <= $piece} {
+      set fraction [expr {$at / $piece}]
+      return [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+    }
+    set at [expr {$at - $piece}]
+  }
+  return [lindex $points end]
 }
 
 # the router keeps the guides of the nets that the changes leave alone. It loads them for the estimate, without
@@ -171,51 +184,56 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# repeaters from the far end back, evenly spaced
+# repeaters along the guides, from the far end back, evenly spaced
 set repeaters 0
 foreach hop $hops {
   lassign $hop net_name iterm slew
-  set from [pin_location [[$block findNet $net_name] getFirstOutput]]
-  set to [pin_location $iterm]
-  set length [hop_length [$block findNet $net_name] $iterm]
+  set net [$block findNet $net_name]
+  set path [guide_path $net $iterm]
+  set length [path_length $path]
   set count [pieces $length]
   set load $iterm
   for {set step [expr {$count - 1}]} {$step > 0} {incr step -1} {
-    set fraction [expr {double($step) / $count}]
-    set location [list [expr {[lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0])}] \
-      [expr {[lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1])}]]
+    set location [path_point $path [expr {$length * $step / $count}]]
     set pin [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $pin] -location $location \
       -buffer_name clkbuf_tap_repeat_$repeaters -net_name clknet_tap_repeat_$repeaters
     set load [[[[$load getNet] getFirstOutput] getInst] findITerm A]
+    puts [format "  repeater %d at %.1f %.1f um" $repeaters {*}$location]
     incr repeaters
   }
-  puts [format "%s: %.1f ps of slew at %s, %.1f um, %d repeaters" $net_name $slew \
-    [[$iterm getInst] getName] $length [expr {$count - 1}]]
+  puts [format "%s: %.1f ps of slew at %s, %.1f um along its guides (%.1f um end to end), %d repeaters" \
+    $net_name $slew [[$iterm getInst] getName] $length [hop_length $net $iterm] [expr {$count - 1}]]
 }
-set removed 0
-dict for {head chain} $removals {
-  foreach inst $chain {
-    remove_buffers [list [get_cells [$inst getName]]]
-    incr removed
-  }
-}
-puts "$repeaters repeaters, $removed delay buffers removed"
-report_stage tap_changed
 
 # only new cells move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists placed_before($name)] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalize_new {} {
+  global placed_before
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists placed_before($name)] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+legalize_new
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_tap_repeat_* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    puts [format "  %s legalized at %.1f %.1f um" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
 }
+
+puts "$repeaters repeaters"
+report_stage tap_changed
+
 check_placement -verbose
 
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_tap.rpt

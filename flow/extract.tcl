@@ -1,7 +1,7 @@
 source flow/common.tcl
 
-# parasitics of a routed database of the top (5_2_route, or the first ECO round's 5_3_eco), for the ECO round
-# that starts from it. The database is not written back, since extract_parasitics rewrites the routed wires.
+# parasitics of a routed database of the top (5_2_route, or a later round's result named in ECO_INPUT), for the
+# stage that starts from it. The database is not written back, since extract_parasitics rewrites the routed wires.
 set stage [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route"}]
 read_db $build/$stage.odb
 define_process_corner -ext_model_index 0 X

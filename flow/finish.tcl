@@ -1,9 +1,9 @@
 set corners {SS FF}
 source flow/common.tcl
 
-# the top ends in three ECO rounds (flow/eco_top.tcl), a threshold-voltage swap (flow/eco_vt.tcl) and the repair of
-# far trunk taps (flow/eco_tap.tcl)
-read_db $build/[expr {$level eq "lab_top" ? "5_6_tap" : "5_3_eco"}].odb
+# the top ends in three ECO rounds (flow/eco_top.tcl), a threshold-voltage swap (flow/eco_vt.tcl), repeaters on
+# far clock hops (flow/eco_tap.tcl) and the trim of late taps (flow/eco_trim.tcl)
+read_db $build/[expr {$level eq "lab_top" ? "5_7_trim" : "5_3_eco"}].odb
 set ::clock_tree_built 1
 load_design
 
