@@ -3,12 +3,15 @@ source flow/common.tcl
 
 # late trunk taps on the routed top
 # the tree stage balances each trunk tap by a chain of delay buffers at the tap, sized on the placement estimate
-# of the wire from the trunk. Where the routed hop is slower or faster than that estimate, or where flow/eco_tap.tcl
-# has repeated it, the tap's registers come late. Here a tap whose registers are on average more than late_limit
-# after their clock's register mean, on the extraction of the repeated top (5_6_tap), loses delay buffers from
-# the end of its chain, each removal taken where it brings the tap nearer the mean by the buffer's extracted
-# delay. The chain's first buffer, which takes the hop, stays. A tap that comes early is reported and left: this
-# stage adds no delay.
+# of the wire from the trunk. Where the routed hop is slower than that estimate, or where flow/eco_tap.tcl has
+# repeated it, the tap's registers come late. Here a tap whose registers come more than late_limit after their
+# clock's register mean at SS or FF, on the extraction of the repeated top (5_6_tap), loses delay buffers from
+# the end of its chain. The kit has one set of extraction rules, so a wire keeps its delay at FF while the cells
+# speed up by about a third: a tap behind a long hop comes later against the mean at FF than at SS, and a delay
+# buffer is worth less there. The number removed is the one that brings the tap's registers nearest the mean at
+# the worse of the two corners, each buffer counted at its extracted delay at each corner. Both corners are loaded
+# in one session; for these trees its clock arrivals equal those of the clock report's one-corner sessions. The chain's first buffer, which takes the hop, stays. A
+# tap that comes early is reported and left: this stage adds no delay.
 set late_limit 20.0
 
 read_db $build/5_6_tap.odb
@@ -23,16 +26,30 @@ foreach corner_name $corners {
 }
 report_stage trim_before
 
-proc leaf_means {} {
-  set means [dict create]
-  dict for {leaf entries} [clock_leaf_offsets] {
-    set sum 0.0
-    foreach entry $entries {
-      set sum [expr {$sum + [lindex $entry 1]}]
+# {leaf {corner {earliest latest}}}: the offsets of each leaf's registers from their clock's register mean, in ps
+proc leaf_extremes {} {
+  global corners
+  set extremes [dict create]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    foreach corner_name $corners {
+      set sum 0.0
+      dict for {pin times} $pins {
+        set sum [expr {$sum + [dict get $times $corner_name]}]
+      }
+      set mean [expr {$sum / [dict size $pins]}]
+      dict for {pin times} $pins {
+        set leaf [[[sta::sta_to_db_pin $pin] getNet] getName]
+        set offset [sta::time_sta_ui [expr {[dict get $times $corner_name] - $mean}]]
+        if {[dict exists $extremes $leaf $corner_name]} {
+          lassign [dict get $extremes $leaf $corner_name] early late
+          dict set extremes $leaf $corner_name [list [expr {min($early, $offset)}] [expr {max($late, $offset)}]]
+        } else {
+          dict set extremes $leaf $corner_name [list $offset $offset]
+        }
+      }
     }
-    dict set means $leaf [expr {$sum / [llength $entries]}]
   }
-  return $means
+  return $extremes
 }
 
 # the delay buffers of the single-sink chain above a leaf, nearest the trunk first
@@ -59,21 +76,41 @@ proc delay_chain {leaf} {
   return $chain
 }
 
-proc arrival {iterm} {
-  return [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+# a buffer's delay at each corner, between the clock arrivals at its pins
+proc buffer_delays {inst} {
+  global corners
+  set delays {}
+  foreach name {A Y} {
+    set pin [sta::find_pin [$inst getName]/$name]
+    set arrivals($name) [dict values [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]]
+  }
+  foreach corner_name $corners {
+    lappend delays [sta::time_sta_ui [expr {[dict get [lindex $arrivals(Y) 0] $corner_name] - \
+      [dict get [lindex $arrivals(A) 0] $corner_name]}]]
+  }
+  return $delays
 }
 
 # late taps and their chains
-set extracted [leaf_means]
+set extremes [leaf_extremes]
 set chains [dict create]
-dict for {leaf offset} $extracted {
-  if {$offset < -$late_limit} {
-    puts [format "leaf %s %+.1f ps at SS is early; left as it is" $leaf $offset]
+dict for {leaf by_corner} $extremes {
+  set late -1e9
+  set early 1e9
+  foreach corner_name $corners {
+    lassign [dict get $by_corner $corner_name] low high
+    set late [expr {max($late, $high)}]
+    set early [expr {min($early, $low)}]
   }
-  if {$offset <= $late_limit} continue
+  if {$late <= $late_limit} {
+    if {$early < -$late_limit} {
+      puts [format "leaf %s from %+.1f ps is early; left as it is" $leaf $early]
+    }
+    continue
+  }
   set chain [delay_chain $leaf]
   if {[llength $chain] < 2} {
-    puts [format "leaf %s %+.1f ps at SS has no delay buffer to remove" $leaf $offset]
+    puts [format "leaf %s to %+.1f ps has no delay buffer to remove" $leaf $late]
     continue
   }
   dict lappend chains [[lindex $chain 0] getName] $leaf
@@ -82,24 +119,46 @@ dict for {leaf offset} $extracted {
 set removals {}
 dict for {head leaves} $chains {
   set chain [delay_chain [lindex $leaves 0]]
-  set offset -1e9
-  foreach leaf $leaves {
-    set offset [expr {max($offset, [dict get $extracted $leaf])}]
+  # the tap's registers at each corner
+  set spans {}
+  foreach corner_name $corners {
+    set low 1e9
+    set high -1e9
+    foreach leaf $leaves {
+      lassign [dict get $extremes $leaf $corner_name] early late
+      set low [expr {min($low, $early)}]
+      set high [expr {max($high, $late)}]
+    }
+    lappend spans [list $low $high]
   }
-  set steps {}
-  foreach inst [lrange $chain 1 end] {
-    lappend steps [expr {[arrival [$inst findITerm Y]] - [arrival [$inst findITerm A]]}]
+  set delays [lmap inst [lrange $chain 1 end] {buffer_delays $inst}]
+  # the worst offset from the mean after removing the last count buffers, over both corners
+  set best_count 0
+  set best_worst 1e9
+  for {set count 0} {$count <= [llength $delays]} {incr count} {
+    set worst 0.0
+    set index 0
+    foreach corner_name $corners span $spans {
+      set saved 0.0
+      foreach delay [lrange $delays [expr {[llength $delays] - $count}] end] {
+        set saved [expr {$saved + [lindex $delay $index]}]
+      }
+      lassign $span low high
+      set worst [expr {max($worst, abs($low - $saved), abs($high - $saved))}]
+      set after($corner_name) [format "%+.1f to %+.1f" [expr {$low - $saved}] [expr {$high - $saved}]]
+      incr index
+    }
+    if {$worst < $best_worst} {
+      set best_worst $worst
+      set best_count $count
+      set expected [join [lmap corner_name $corners {format "%s %s" $corner_name $after($corner_name)}] ", "]
+    }
   }
-  set left $offset
-  set count 0
-  foreach step [lreverse $steps] {
-    if {abs($left - $step) >= abs($left)} break
-    set left [expr {$left - $step}]
-    incr count
-  }
-  lappend removals {*}[lrange $chain [expr {[llength $chain] - $count}] end]
-  puts [format "tap of %s: %+.1f ps at SS, %d of %d delay buffers out (%s ps), %+.1f ps expected" \
-    [join $leaves ", "] $offset $count [llength $chain] [join [lmap step $steps {format %.1f $step}] " "] $left]
+  lappend removals {*}[lrange $chain [expr {[llength $chain] - $best_count}] end]
+  puts [format "tap of %s: %s ps; %d of %d delay buffers out (%s ps at %s), %s ps expected" \
+    [join $leaves ", "] [join [lmap corner_name $corners span $spans {format "%s %+.1f to %+.1f" $corner_name {*}$span}] ", "] \
+    $best_count [llength $chain] [join [lmap delay $delays {join [lmap value $delay {format %.1f $value}] /}] " "] \
+    [join $corners /] $expected]
 }
 
 if {[llength $removals]} {
