@@ -9,9 +9,10 @@ source flow/common.tcl
 # the end of its chain. The kit has one set of extraction rules, so a wire keeps its delay at FF while the cells
 # speed up by about a third: a tap behind a long hop comes later against the mean at FF than at SS, and a delay
 # buffer is worth less there. The number removed is the one that brings the tap's registers nearest the mean at
-# the worse of the two corners, each buffer counted at its extracted delay at each corner. Both corners are loaded
-# in one session; for these trees its clock arrivals equal those of the clock report's one-corner sessions. The chain's first buffer, which takes the hop, stays. A
-# tap that comes early is reported and left: this stage adds no delay.
+# the worse of the two corners, each buffer counted at its extracted delay at each corner. Both corners are
+# loaded in one session; for these trees its clock arrivals equal those of the clock report's one-corner
+# sessions. The chain's first buffer, which takes the hop, stays. A tap that comes early is reported and left:
+# this stage adds no delay.
 set late_limit 20.0
 
 read_db $build/5_6_tap.odb
