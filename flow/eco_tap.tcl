@@ -2,18 +2,12 @@ set corners {SS FF}
 source flow/common.tcl
 
 # far clock hops on the routed top
-# the tree stage sizes each trunk tap's hop on the placement estimate, a straight wire from the trunk. A routed hop
-# can be much longer: the hop from the RX trunk (x = 49 um) to the tap of the rx reset synchronizer and
-# u_rx_fifo.u_rx_flush in the spine band (x = 151 um) cannot cross the front_end column, which blocks M1 to M6 and
-# leaves only the upright M7 above it, so it runs around the column's south end, about 290 um for a straight
-# distance of 103 um, and is over the slew limit at its far pin unless repeated.
-#
-# Here a clock hop whose far pin is over slew_limit at SS gets repeaters spaced along its global-route guides, the
-# path that the router takes. The guides are joined into a graph of touching boxes; the shortest chain of boxes
-# from the driver to the far pin, through the middle of each overlap, gives the path, so that each repeater lands
-# on the route and not on a partition between its ends. Slew grows with the square of a piece's length: pieces of
-# up to hop_limit keep it near a quarter of a 290 um hop's, and each repeater adds its own delay. The late tap
-# that the hop feeds is balanced afterwards, on this stage's extraction (flow/eco_trim.tcl).
+# the tree stage sizes each hop from a trunk as a straight wire. The hop from the RX trunk to the tap of the rx
+# reset synchronizer and u_rx_fifo.u_rx_flush in the spine band cannot cross the front_end column, where M1 to M6
+# are blocked and M7 runs upright only, so it runs around the column's south end (about 290 um for 103 um) and
+# breaks the slew limit. Repeaters are spaced along the hop's global-route guides instead of the straight line,
+# so that none is legalized beside the column with the detour still ahead of it. Slew grows with the square of a
+# piece's length, and pieces of up to 150 um are enough.
 set slew_limit 280.0
 set hop_limit 150.0
 

@@ -2,17 +2,11 @@ set corners {SS FF}
 source flow/common.tcl
 
 # late trunk taps on the routed top
-# the tree stage balances each trunk tap by a chain of delay buffers at the tap, sized on the placement estimate
-# of the wire from the trunk. Where the routed hop is slower than that estimate, or where flow/eco_tap.tcl has
-# repeated it, the tap's registers come late. Here a tap whose registers come more than late_limit after their
-# clock's register mean at SS or FF, on the extraction of the repeated top (5_6_tap), loses delay buffers from
-# the end of its chain. The kit has one set of extraction rules, so a wire keeps its delay at FF while the cells
-# speed up by about a third: a tap behind a long hop comes later against the mean at FF than at SS, and a delay
-# buffer is worth less there. The number removed is the one that brings the tap's registers nearest the mean at
-# the worse of the two corners, each buffer counted at its extracted delay at each corner. Both corners are
-# loaded in one session; for these trees its clock arrivals equal those of the clock report's one-corner
-# sessions. The chain's first buffer, which takes the hop, stays. A tap that comes early is reported and left:
-# this stage adds no delay.
+# a tap whose registers come more than late_limit after their clock's register mean at SS or FF, on the
+# extraction of the repeated top, loses delay buffers from the end of its chain. Wires keep their delay at FF
+# under the kit's single set of extraction rules while cells speed up by a third, so a tap behind a long hop is
+# later at FF than at SS. The count removed is therefore the one that is best at the worse corner. The chain's
+# first buffer stays, and an early tap is only reported, because this stage adds no delay.
 set late_limit 20.0
 
 read_db $build/5_6_tap.odb
