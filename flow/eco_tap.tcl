@@ -233,10 +233,14 @@ check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_tap.rpt
 global_connect
 
-# every wire again along the guides, as in the ECO rounds (flow/eco_top.tcl)
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# only the nets of the new repeaters are routed again, and every other wire stays as the last ECO round left it
+foreach inst [$block getInsts] {
+  if {[info exists placed_before([$inst getName])]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
 set_thread_count 8
