@@ -11,13 +11,13 @@ block routes signals on M1 to M7 and carries its power on M8 and M9. The
 behaviour at the ports is specified in *LAB interface*, and the floorplan and
 budgets are derived in *LAB implementation plan and specification*.
 
-Release 1.2 gives SIGNOFF PASS at every level, in runs P26 (every level
-from the RTL) and P27 (the top again from its far-tap stage). Of the
-project's own checks in P27, the top's clock report fails on rx_clk (see
-Known weaknesses) and every other one passes. The delivered databases are
-the final routed databases of the partitions of P26 and the top of P27.
-The views listed under Hand-off views are built from them by ``make
-handoff``, which was last run on release 1.1.
+Release 1.3 gives SIGNOFF PASS at every level in run P31, which redid the
+top from its tap stage on in the build folder of run P30, where every level
+was built from the RTL. Of the project's own checks, ``flat-compare`` fails
+on one partition pin (see Known weaknesses), and every other one passes.
+The delivered databases are the final routed databases of P31, and the
+views listed under Hand-off views were built from them by ``make
+handoff``.
 
 Outline and layers
 ==================
@@ -283,7 +283,7 @@ corner loaded at a time. Each partition's figure stands in its view
 (``PARTITION_CORNER_insertion.txt``), and the top's tree places the
 partition's clock pin so that the partition's registers meet the top's own
 register mean. The partition figures below are those of the final databases
-of run P13, the partitions of release 1.0.
+of run P31, which equal those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -305,10 +305,10 @@ The insertion delays of ``lab_top`` at its four clock ports are given by the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin in
 the hand-off Liberty (``lab_top_ss.lib``, ``lab_top_tt.lib``,
 ``lab_top_ff.lib``). The figures below are those arcs as written from the
-final database of run P24 (commit ``ca39255``), the smaller of rise and fall
-for the minimum and the larger for the maximum. The core_clk register mean
-(``lab_top_CORNER_insertion.txt``) is 655.1 ps at SS, 489.3 ps at TT and
-392.7 ps at FF.
+final database of run P31, the smaller of rise and fall for the minimum and
+the larger for the maximum. The core_clk register mean
+(``lab_top_CORNER_insertion.txt``) is 661.7 ps at SS, 495.0 ps at TT and
+397.8 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -318,25 +318,24 @@ for the minimum and the larger for the maximum. The core_clk register mean
      - TT min to max (ps)
      - FF min to max (ps)
    * - ``core_clk``
-     - 627.3 to 784.5
-     - 467.1 to 541.0
-     - 372.6 to 428.2
+     - 629.6 to 798.3
+     - 469.5 to 551.3
+     - 374.7 to 438.0
    * - ``rx_clk``
-     - 348.7 to 456.7
-     - 263.7 to 340.6
-     - 214.4 to 282.5
+     - 388.5 to 511.1
+     - 291.2 to 368.0
+     - 234.8 to 297.7
    * - ``tx_clk``
-     - 286.1 to 359.9
-     - 213.8 to 249.7
-     - 172.0 to 197.0
+     - 325.5 to 418.3
+     - 245.4 to 289.2
+     - 199.0 to 221.0
    * - ``mgmt_clk``
-     - 118.6 to 147.7
-     - 88.3 to 108.9
-     - 71.0 to 86.3
+     - 125.4 to 148.6
+     - 93.5 to 109.5
+     - 74.7 to 86.9
 
-The partition table above comes from the views of run P22, on which the
-top of P24 is built. The top's arcs of P15 (before its trunk and ECO
-changes) gave core_clk 357.6 to 817.1 ps at SS.
+The largest maximum of each clock is a fall arc. The rise arcs reach 688.9
+ps for ``core_clk`` and 451.1 ps for ``rx_clk`` at SS.
 
 Resets
 ======
@@ -854,8 +853,8 @@ fF. This is the late arrival at SS and TT and the early one at FF. The pin's
 capacitance is the wire inside to the output buffer, up to 22 fF on
 ``mem_req_wdata``, and OpenSTA counts it in the load of the net. Each
 clock's minimum and maximum clock tree path is the earliest and latest
-underated arrival at the top's own registers, 620.3 and 677.1 ps for
-``core_clk`` at SS. A timer with ideal clocks subtracts these paths from the
+underated arrival at the top's own registers, 629.6 and 688.9 ps for a
+rising ``core_clk`` at SS in run P31. A timer with ideal clocks subtracts these paths from the
 arcs. The command's own figures stopped at the partitions' clock pins and
 read 417.7 ps as the minimum and 355.9 ps as the maximum.
 
@@ -1184,11 +1183,15 @@ whose ECO adds the skew step). ``make flat-compare`` on P24 gives
 COMPARE PASS: 2,103 pins in ``func``, differences -4.9 to +4.9 ps at SS
 and -4.4 to +5.6 ps at FF, none optimistic by more than 5 ps.
 
+On the top of run P31 the same views give -5.2 to +4.8 ps at SS and -3.5 to
++5.0 ps at FF, with ``u_front_end/scan_out`` optimistic by 5.2 ps (COMPARE
+FAIL).
+
 Known weaknesses
 ================
 
-The partitions of release 1.2 (run P26) equal, stage by stage, those of
-run P22. The figures below are those of the top of run P27 unless marked.
+The partitions of release 1.3 equal, stage by stage, those of run P22.
+The figures below are those of the top of run P31.
 
 .. list-table::
    :header-rows: 1
@@ -1196,27 +1199,26 @@ run P22. The figures below are those of the top of run P27 unless marked.
    * - item
      - state
    * - top setup
-     - met with +7.0 ps at SS (flow report +8.5 ps); hold +3.0 ps at
-       FF. The paths from the ``mem_req_ready`` input (500 ps external
-       budget) to the request queue of ``u_mem_slice`` were the closest
-       in release 1.1 (+19.4 ps); those of P27 were not read
+     - met with +1.2 ps at SS (flow report +7.6 ps); hold +4.0 ps at
+       FF. The closest paths run from the ``mem_req_ready`` input (500 ps
+       external budget) to the request queue of ``u_mem_slice``
    * - flat timing
      - met: ``func`` setup +5.3 ps at SS, hold +2.7 ps at FF, PHY paths
-       met (hold at least +5.0 ps). Hold inside the partitions has little
+       met (hold at least +4.5 ps). Hold inside the partitions has little
        margin at FF (``front_end`` +3.6 ps alone)
    * - partition views against flat timing
-     - no pin optimistic by more than 5 ps (``func`` SS -4.7 to +4.8 ps,
-       FF -3.5 to +5.0 ps); the largest differences are the bank
-       ``free_slot`` outputs, at the tolerance
+     - ``flat-compare`` fails at one pin: the ``front_end`` view of
+       ``u_front_end/scan_out`` is 5.2 ps optimistic for setup at SS, in
+       ``func`` and ``shift``, against 5 ps. Its slack is 285.9 ps flat.
+       Every other pin lies within -5.2 to +5.0 ps. The same view was
+       within 4.7 ps on the top of release 1.2, and the cause was not
+       looked into
    * - top clocks
-     - the clock report fails on rx_clk, -21.5 to +73.1 ps about its mean
-       at SS and -14.7 to +80.1 ps at FF against 30 ps. The nine late
-       registers (the rx reset synchronizer and ``u_rx_fifo.u_rx_flush``)
-       are placed in the spine band, east of the ``front_end`` column,
-       and their tap's hop from the rx_clk trunk runs around the column.
-       The sign-off command's port-register skew (25.7 ps at SS against
-       55.6 ps) and clock slew pass. Those registers' paths are timed
-       with their real arrival at sign-off and in flat timing
+     - the clock report passes at SS and FF (rx_clk -20.6 to +21.4 ps at
+       SS). The rx reset synchronizer and ``u_rx_fifo.u_rx_flush`` are
+       placed in the spine band, east of the ``front_end`` column, and
+       their tap's hop from the rx_clk trunk runs around the column's
+       south end through one repeater
    * - top mutants
      - the check passes with 29 of 30 caught. The survivor inverts the
        write clock of ``u_write_buffer.u_high``. Its write inputs come from
@@ -1241,5 +1243,5 @@ run P22. The figures below are those of the top of run P27 unless marked.
    * - SPEF corners
      - one extraction serves SS, TT and FF
    * - top Liberty
-     - written from the final top of P24 and read by the hand-off check
+     - written from the final top of P31 and read by the hand-off check
        only; no design above the top has been timed with it

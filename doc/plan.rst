@@ -185,14 +185,30 @@ so they are measured exactly on the round's extraction (run P24).
 
 Each round repairs on the router's estimate of the nets that it changes, and
 the routed result of the second round fell 7 to 15 ps short of it (run P19).
-A last stage (``flow/eco_vt.tcl``, ``5_5_vt``, which the final stage reads)
-therefore changes no placement and no wire. On the last round's routed
+The next stage (``flow/eco_vt.tcl``, ``5_5_vt``) therefore changes no
+placement and no wire. On the last round's routed
 database and its own extraction, it gives cells on paths with less than
 10 ps of setup slack at SS the SLVT flavour of the same cell, whose layout
 differs in the threshold implant alone. Each path gives up the cell with the
 largest delay in each pass. A cell with less than 12 ps of hold slack at
 either corner keeps its flavour. The stage lists the swapped cells in
 ``5_5_vt.swaps`` and reports the SLVT share of the top's cells.
+
+Two stages then balance trunk taps whose routed hop is far longer than the
+straight wire on which the tree was sized. A hop cannot cross a partition
+below M7, so the hop from the RX trunk to the tap of the rx reset
+synchronizer and ``u_rx_fifo.u_rx_flush``, which are placed in the spine
+band, runs around the south end of the ``front_end`` column (291 um for a
+straight 103 um). A clock hop whose far pin has more than 280 ps of slew at
+SS gets ``BUFx12`` repeaters at most 150 um apart along its global-route
+guides (``flow/eco_tap.tcl``, ``5_6_tap``). On the extraction of that
+result, a tap with a register more than 20 ps after its clock's mean at SS
+or FF loses delay buffers from the end of its chain (``flow/eco_trim.tcl``,
+``5_7_trim``, which the final stage reads). One extraction serves every
+corner, so a wire keeps its delay at FF while the cells are about a third
+faster, and a tap behind a long hop is later against the mean at FF than
+at SS. The count removed is the one that leaves the tap's registers nearest
+the mean at the worse corner.
 
 Core pipeline
 =============

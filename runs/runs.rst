@@ -484,6 +484,50 @@ clock tree on. Area is the standard-cell area.
      -
      - not kept
      - ``release_1.2.rst``
+   * - P28
+     - ``lab_top``: the first form of the trim stage (offsets at SS alone) on a copy of P27's tap result
+     - trim, clock report (rx_clk -21.3 to +21.1 ps at SS, -14.6 to +40.2 ps at FF)
+     -
+     -
+     -
+     -
+     - 0 router violations
+     -
+     -
+     - ``release_1.3.rst``
+   * - P29
+     - ``lab_top``: the present tap and trim stages on a copy of P27's ``5_5_vt``
+     - trim, clock report (rx_clk -22.0 to +20.4 ps at SS, -14.7 to +22.2 ps at FF)
+     -
+     -
+     -
+     -
+     - 0 router violations
+     -
+     -
+     - ``release_1.3.rst``
+   * - P30
+     - every level from RTL, ``make signoff`` in an empty build folder with the tap and trim stages
+     - final GDS, sign-off at every level, own checks (``flat-compare`` fails, one pin 5.2 ps optimistic)
+     - top +3.1 (sign-off +2.0); ``front_end`` sign-off +2.9, ``bank_slice`` +12.8
+     - 0
+     - top +2.3 at FF (sign-off +2.3); ``front_end`` +3.6, ``bank_slice`` +2.7
+     - 0
+     - 0 router violations
+     -
+     - not kept
+     - ``release_1.3.rst``
+   * - P31
+     - ``lab_top`` from P30's threshold-swapped top, the tap stage keeping every other wire, ``make signoff`` (release 1.3)
+     - final GDS, sign-off at every level, own checks (``flat-compare`` fails, the same pin 5.2 ps optimistic)
+     - top +7.6 (sign-off +1.2)
+     - 0
+     - top +4.0 at FF (sign-off +4.0)
+     - 0
+     - 0 router violations
+     -
+     - not kept
+     - ``release_1.3.rst``
    * - S32, S64
      - ``front_end`` synthesis at 32 and 64 entries, ``ext_queue`` of 16
      - synthesis
@@ -522,10 +566,10 @@ Pictures in this folder:
      - P3 (``bank_slice`` unchanged since P2), detailed placement
      - ``flow/image.py``
    * - ``lab_top_route.png``
-     - P27, final GDS
+     - P31, final GDS
      - ``flow/route_image.py`` (signal wiring by layer, M5 to M9 supply,
-       die, SRAM outlines with names; ``make RUN_NAME=P27
+       die, SRAM outlines with names; ``make RUN_NAME=P31
        build/LEVEL/reports/route.png``)
    * - ``bank_slice_route.png``, ``front_end_route.png``
-     - P26, final GDS (the partitions of release 1.2)
+     - P26, final GDS (the partitions of release 1.3, the same databases in P30 and P31)
      - ``flow/route_image.py``

@@ -29,16 +29,16 @@ front_end,timed_endpoints,40288
 front_end,wire_length_um,278671
 lab_top,bench_read_latency_cycles,16
 lab_top,bench_word_rate_pct,100
-lab_top,cell_area_um2,6899.02
+lab_top,cell_area_um2,6898.72
 lab_top,core_area_um2,93495.4
 lab_top,die_area_um2,94903.9
 lab_top,excepted_endpoints,2644
 lab_top,exceptions,8
-lab_top,hold_slack_ns,0.003024
+lab_top,hold_slack_ns,0.00399
 lab_top,max_delays_ns,1.111
 lab_top,period_ns,1.111
-lab_top,power_mw,243.302
-lab_top,setup_slack_ns,0.006983
+lab_top,power_mw,243.292
+lab_top,setup_slack_ns,0.001241
 lab_top,synth_cells,37958
 lab_top,timed_endpoints,43705
-lab_top,wire_length_um,439134
+lab_top,wire_length_um,439094
