@@ -86,10 +86,11 @@ $(if $(filter lab_top,$(1)),$(call stage_rules,$(1),eco3,flow/eco_top.tcl,5_4_ec
 $(if $(filter lab_top,$(1)),$(call stage_rules,$(1),extract_eco3,flow/extract.tcl,5_4_eco3.spef,5_4_eco3.odb,,ECO_INPUT=5_4_eco3 $(run_openroad)))
 $(if $(filter lab_top,$(1)),$(call stage_rules,$(1),vt,flow/eco_vt.tcl,5_5_vt.odb,5_4_eco3.odb,$(BUILD_DIR)/$(1)/5_4_eco3.spef $(call top_inputs,$(1)),$(run_openroad)))
 # the top's far clock hops get repeaters along their routes, on the swapped result and the third round's
-# extraction, which the swap leaves valid; the late taps lose delay buffers on the repeated result's extraction
+# extraction, which the swap leaves valid; on the repeated result's extraction the late taps lose delay buffers and
+# the early partition taps get RVT delay buffers
 $(if $(filter lab_top,$(1)),$(call stage_rules,$(1),tap,flow/eco_tap.tcl,5_6_tap.odb,5_5_vt.odb,$(BUILD_DIR)/$(1)/5_4_eco3.spef $(call top_inputs,$(1)),$(run_openroad)))
 $(if $(filter lab_top,$(1)),$(call stage_rules,$(1),extract_tap,flow/extract.tcl,5_6_tap.spef,5_6_tap.odb,,ECO_INPUT=5_6_tap $(run_openroad)))
-$(if $(filter lab_top,$(1)),$(call stage_rules,$(1),trim,flow/eco_trim.tcl,5_7_trim.odb,5_6_tap.odb,$(BUILD_DIR)/$(1)/5_6_tap.spef flow/clock_late.tcl $(call top_inputs,$(1)),$(run_openroad)))
+$(if $(filter lab_top,$(1)),$(call stage_rules,$(1),trim,flow/eco_trim.tcl,5_7_trim.odb,5_6_tap.odb,$(BUILD_DIR)/$(1)/5_6_tap.spef flow/clock_late.tcl $(call top_inputs,$(1)) $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/views/$(partition)_ff_insertion.txt)),$(run_openroad)))
 $(call stage_rules,$(1),final,flow/finish.tcl,6_final.odb,$(if $(filter lab_top,$(1)),5_7_trim.odb,5_3_eco.odb),,$(run_openroad))
 
 .PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)

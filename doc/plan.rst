@@ -210,6 +210,18 @@ faster, and a tap behind a long hop is later against the mean at FF than
 at SS. The count removed is the one that leaves the tap's registers nearest
 the mean at the worse corner.
 
+The same stage brings early partition taps nearer the mean. The tree sets a
+partition tap's delay in whole delay buffers of about 26 ps at SS, so a
+partition's registers (its clock pin plus the mean insertion written beside
+its view) can come several ps before the top's register mean. Flat timing
+counts the partitions' registers in the mean by which the port budgets are
+set, and the top's sign-off on the views does not, so the flat budgets are
+then set against an earlier register. The delay buffers of an early
+partition tap are swapped from LVT to the RVT cell of the same size, one at
+a time from the partition end of the chain, while each swap brings the
+partition nearer the mean at the worse of SS and FF. A swap keeps
+footprint, pins and wires, so the extraction stays valid.
+
 Core pipeline
 =============
 

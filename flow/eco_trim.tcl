@@ -6,7 +6,7 @@ source flow/common.tcl
 # extraction of the repeated top, loses delay buffers from the end of its chain. Wires keep their delay at FF
 # under the kit's single set of extraction rules while cells speed up by a third, so a tap behind a long hop is
 # later at FF than at SS. The count removed is therefore the one that is best at the worse corner. The chain's
-# first buffer stays, and an early tap is only reported, because this stage adds no delay.
+# first buffer stays, and an early register tap is only reported, because this stage adds no delay buffer.
 set late_limit 20.0
 
 read_db $build/5_6_tap.odb
@@ -85,6 +85,92 @@ proc buffer_delays {inst} {
   }
   return $delays
 }
+
+# early partition taps
+# a partition's registers are clocked at its clock pin plus the mean insertion written beside its view at each
+# corner. The tree sets a partition tap's delay in whole delay buffers of about 26 ps at SS, so a partition can
+# come several ps before the top's register mean. Flat timing takes the partitions' registers into the mean by
+# which the port budgets are set, and the top's sign-off on the views does not, so the flat budgets are then
+# set against an earlier register: the partitions of run P31 came 1.3 to 6.4 ps early at SS, and the flat
+# reference register was 3.3 ps earlier than the one on the views. An early tap gets the delay buffers of its
+# chain swapped from LVT to the RVT cell of the same size, nearest the partition first, as long as each swap
+# brings its registers nearer the mean at the worse of SS and FF. A swap keeps footprint, pins and wires, so the
+# extraction stays valid and each step is measured as it is.
+
+# {instance {corner offset}}: each partition's registers from the top's register mean of their clock, in ps
+proc partition_offsets {} {
+  global corners
+  set means [dict create]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    foreach corner_name $corners {
+      set sum 0.0
+      dict for {pin times} $pins {
+        set sum [expr {$sum + [dict get $times $corner_name]}]
+      }
+      dict set means $clock $corner_name [expr {$sum / [dict size $pins]}]
+    }
+  }
+  set offsets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni {front_end bank_slice}} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {![get_property $pin is_clock]} continue
+      set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if {[dict size $arrivals] != 1} {
+        error "[get_full_name $pin] is reached by [dict size $arrivals] clocks"
+      }
+      set clock [lindex [dict keys $arrivals] 0]
+      foreach corner_name $corners {
+        set file $::env(BUILD_DIR)/$master/views/${master}_[string tolower $corner_name]_insertion.txt
+        set channel [open $file]
+        set insertion [string trim [read $channel]]
+        close $channel
+        if {![string is double -strict $insertion]} {
+          error "$file gives no insertion"
+        }
+        dict set offsets [$inst getName] $corner_name [expr {[sta::time_sta_ui [expr \
+          {[dict get $arrivals $clock $corner_name] - [dict get $means $clock $corner_name]}]] + $insertion}]
+      }
+    }
+  }
+  return $offsets
+}
+
+proc worse_offset {by_corner} {
+  return [tcl::mathfunc::max {*}[lmap value [dict values $by_corner] {expr {abs($value)}}]]
+}
+
+proc format_offsets {by_corner} {
+  return [join [lmap {corner_name value} $by_corner {format "%s %+.1f" $corner_name $value}] ", "]
+}
+
+set partition_swaps 0
+dict for {name by_corner} [partition_offsets] {
+  set before $by_corner
+  if {[tcl::mathfunc::max {*}[dict values $by_corner]] >= 0.0} {
+    puts "partition $name registers at [format_offsets $by_corner] ps; not early, left as it is"
+    continue
+  }
+  set net [[[[ord::get_db_block] findInst $name] findITerm core_clk] getNet]
+  set swapped {}
+  foreach buffer [lreverse [delay_chain [$net getName]]] {
+    set master [[$buffer getMaster] getName]
+    if {![string match *_75t_L $master]} continue
+    replace_cell [get_cells [$buffer getName]] [regsub {_75t_L$} $master _75t_R]
+    set measured [dict get [partition_offsets] $name]
+    if {[worse_offset $measured] >= [worse_offset $by_corner]} {
+      replace_cell [get_cells [$buffer getName]] $master
+      break
+    }
+    set by_corner $measured
+    lappend swapped [$buffer getName]
+  }
+  incr partition_swaps [llength $swapped]
+  puts "partition $name registers at [format_offsets $before] ps; [llength $swapped] delay buffers to RVT\
+    ([join $swapped {, }]), then [format_offsets $by_corner] ps"
+}
+puts "$partition_swaps partition tap buffers swapped to RVT"
 
 # late taps and their chains
 set extremes [leaf_extremes]

@@ -42,8 +42,8 @@ after repair, and the ECO runs in three rounds, each beginning with the
 clock threshold swaps. Two stages follow the threshold swap. The first
 puts repeaters along the global route of clock hops that run around a
 partition (`flow/eco_tap.tcl`), and the second takes delay buffers out of
-late trunk taps, counted on the extracted delays at SS and FF
-(`flow/eco_trim.tcl`). The IR check feeds each bump's pad along every
+late trunk taps, counted on the extracted delays at SS and FF, and swaps
+delay buffers of early partition taps to RVT (`flow/eco_trim.tcl`). The IR check feeds each bump's pad along every
 strap under it (doc/integration.rst, Bump positions).
 
 ## Targets and results
@@ -93,7 +93,7 @@ R11).
 | `make ci` | the checks of a landing (`.ci/run` calls it) |
 | `make signoff` | every level from RTL to GDS, the sign-off command at every level, and the project's own checks (hours; outside CI) |
 | `make place`, `make place-LEVEL` | every level, or one (`front_end`, `bank_slice`, `lab_top`), to detailed placement |
-| `make cts-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | clock tree, routing, the ECO stage (`5_3_eco`; at the top three rounds, `5_3_eco`, `5_4_eco2` and `5_4_eco3`, each on an extraction of its own, a threshold-voltage swap on the routed result, `5_5_vt`, repeaters on far clock hops, `5_6_tap`, and the trim of late trunk taps on its extraction, `5_7_trim`), fill, GDS |
+| `make cts-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | clock tree, routing, the ECO stage (`5_3_eco`; at the top three rounds, `5_3_eco`, `5_4_eco2` and `5_4_eco3`, each on an extraction of its own, a threshold-voltage swap on the routed result, `5_5_vt`, repeaters on far clock hops, `5_6_tap`, and the trim of late trunk taps and early partition taps on its extraction, `5_7_trim`), fill, GDS |
 | `make flat-timing` | flat setup and hold across both levels with each level's sign-off netlist and SPEF, both modes, SS and FF |
 | `make flat-compare` | slack at every partition pin, flat against the partitions' Liberty views, both modes, SS and FF; fails where a view is optimistic by more than 5 ps |
 | `make clock-report-LEVEL` | insertion delay and skew at registers, SRAM, PHY and partition clock pins, per corner |
