@@ -49,6 +49,8 @@ endef
 
 partition_views = $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/views/$(partition).lef $(foreach corner,ss ff,$(BUILD_DIR)/$(partition)/views/$(partition)_$(corner).lib) $(BUILD_DIR)/$(partition)/views/$(partition)_ss_insertion.txt)
 phy_inputs = $(if $(filter lab_top,$(1)),$(PHY_VIEWS))
+# the trim stage places each partition's registers at FF by the mean insertion written beside its FF view
+partition_ff_insertion = $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/views/$(partition)_ff_insertion.txt)
 # the top's timing stages read the partitions' Liberty views too, so a new view reruns them even where the
 # floorplan comes out the same
 top_inputs = $(if $(filter lab_top,$(1)),$(PHY_VIEWS) $(partition_views))
@@ -90,7 +92,7 @@ $(if $(filter lab_top,$(1)),$(call stage_rules,$(1),vt,flow/eco_vt.tcl,5_5_vt.od
 # the early partition taps get RVT delay buffers
 $(if $(filter lab_top,$(1)),$(call stage_rules,$(1),tap,flow/eco_tap.tcl,5_6_tap.odb,5_5_vt.odb,$(BUILD_DIR)/$(1)/5_4_eco3.spef $(call top_inputs,$(1)),$(run_openroad)))
 $(if $(filter lab_top,$(1)),$(call stage_rules,$(1),extract_tap,flow/extract.tcl,5_6_tap.spef,5_6_tap.odb,,ECO_INPUT=5_6_tap $(run_openroad)))
-$(if $(filter lab_top,$(1)),$(call stage_rules,$(1),trim,flow/eco_trim.tcl,5_7_trim.odb,5_6_tap.odb,$(BUILD_DIR)/$(1)/5_6_tap.spef flow/clock_late.tcl $(call top_inputs,$(1)) $(foreach partition,$(PARTITIONS),$(BUILD_DIR)/$(partition)/views/$(partition)_ff_insertion.txt)),$(run_openroad)))
+$(if $(filter lab_top,$(1)),$(call stage_rules,$(1),trim,flow/eco_trim.tcl,5_7_trim.odb,5_6_tap.odb,$(BUILD_DIR)/$(1)/5_6_tap.spef flow/clock_late.tcl $(call top_inputs,$(1)) $(partition_ff_insertion),$(run_openroad)))
 $(call stage_rules,$(1),final,flow/finish.tcl,6_final.odb,$(if $(filter lab_top,$(1)),5_7_trim.odb,5_3_eco.odb),,$(run_openroad))
 
 .PHONY: synth-$(1) floorplan-$(1) global-place-$(1) place-$(1) cts-$(1) route-$(1) final-$(1)
