@@ -11,13 +11,11 @@ block routes signals on M1 to M7 and carries its power on M8 and M9. The
 behaviour at the ports is specified in *LAB interface*, and the floorplan and
 budgets are derived in *LAB implementation plan and specification*.
 
-Release 1.3 gives SIGNOFF PASS at every level in run P31, which redid the
-top from its tap stage on in the build folder of run P30, where every level
-was built from the RTL. Of the project's own checks, ``flat-compare`` fails
-on one partition pin (see Known weaknesses), and every other one passes.
-The delivered databases are the final routed databases of P31, and the
-views listed under Hand-off views were built from them by ``make
-handoff``.
+Release 1.4 gives SIGNOFF PASS at every level in run P32, which built
+every level from the RTL in an empty build folder, and every one of the
+project's own checks passes. The delivered databases are the final routed
+databases of P32, and the views listed under Hand-off views were built
+from them by ``make handoff``.
 
 Outline and layers
 ==================
@@ -282,8 +280,10 @@ behind it, measured on the final database with extracted parasitics and one
 corner loaded at a time. Each partition's figure stands in its view
 (``PARTITION_CORNER_insertion.txt``), and the top's tree places the
 partition's clock pin so that the partition's registers meet the top's own
-register mean. The partition figures below are those of the final databases
-of run P31, which equal those of release 1.0.
+register mean. In run P32 the partitions' registers come -1.4 to +1.4 ps
+about that mean at SS and -4.8 to -0.7 ps at FF. The partition figures
+below are those of the final databases of run P32, which equal those of
+release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +305,7 @@ The insertion delays of ``lab_top`` at its four clock ports are given by the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin in
 the hand-off Liberty (``lab_top_ss.lib``, ``lab_top_tt.lib``,
 ``lab_top_ff.lib``). The figures below are those arcs as written from the
-final database of run P31, the smaller of rise and fall for the minimum and
+final database of run P32, the smaller of rise and fall for the minimum and
 the larger for the maximum. The core_clk register mean
 (``lab_top_CORNER_insertion.txt``) is 661.7 ps at SS, 495.0 ps at TT and
 397.8 ps at FF.
@@ -854,7 +854,7 @@ capacitance is the wire inside to the output buffer, up to 22 fF on
 ``mem_req_wdata``, and OpenSTA counts it in the load of the net. Each
 clock's minimum and maximum clock tree path is the earliest and latest
 underated arrival at the top's own registers, 629.6 and 688.9 ps for a
-rising ``core_clk`` at SS in run P31. A timer with ideal clocks subtracts these paths from the
+rising ``core_clk`` at SS in run P32. A timer with ideal clocks subtracts these paths from the
 arcs. The command's own figures stopped at the partitions' clock pins and
 read 417.7 ps as the minimum and 355.9 ps as the maximum.
 
@@ -1183,15 +1183,24 @@ whose ECO adds the skew step). ``make flat-compare`` on P24 gives
 COMPARE PASS: 2,103 pins in ``func``, differences -4.9 to +4.9 ps at SS
 and -4.4 to +5.6 ps at FF, none optimistic by more than 5 ps.
 
-On the top of run P31 the same views give -5.2 to +4.8 ps at SS and -3.5 to
-+5.0 ps at FF, with ``u_front_end/scan_out`` optimistic by 5.2 ps (COMPARE
-FAIL).
+On the top of run P31 the same views gave -5.2 to +4.8 ps at SS and -3.5
+to +5.0 ps at FF, with ``u_front_end/scan_out`` optimistic by 5.2 ps
+(COMPARE FAIL). Of those 5.2 ps, 3.3 ps came from the port budget's
+reference register. Flat, the mean clock arrival that sets the port
+budgets counts every partition register, and the partitions then came 1.3
+to 6.4 ps before the top's own register mean at SS, so the flat reference
+was 3.3 ps earlier than the one on the views, where a partition is one
+cell. The top's trim stage now brings the partitions to within 1.4 ps of
+the mean at SS (*LAB implementation plan and specification*, Clock trees), and on
+the top of run P32 the same views give -4.7 to +4.8 ps at SS and -3.5 to
++5.0 ps at FF, none optimistic by more than 5 ps (COMPARE PASS;
+``u_front_end/scan_out`` -0.6 ps).
 
 Known weaknesses
 ================
 
-The partitions of release 1.3 equal, stage by stage, those of run P22.
-The figures below are those of the top of run P31.
+The partitions of release 1.4 equal, stage by stage, those of run P22.
+The figures below are those of the top of run P32.
 
 .. list-table::
    :header-rows: 1
@@ -1201,18 +1210,20 @@ The figures below are those of the top of run P31.
    * - top setup
      - met with +1.2 ps at SS (flow report +7.6 ps); hold +4.0 ps at
        FF. The closest paths run from the ``mem_req_ready`` input (500 ps
-       external budget) to the request queue of ``u_mem_slice``
+       external budget) to the request queue of ``u_mem_slice``. The flow
+       times SS and FF in one session and sets the port budgets against
+       the register nearest the mean at both corners, while sign-off
+       takes the one nearest the mean at SS, 6.4 ps later
    * - flat timing
-     - met: ``func`` setup +5.3 ps at SS, hold +2.7 ps at FF, PHY paths
-       met (hold at least +4.5 ps). Hold inside the partitions has little
+     - met: ``func`` setup +0.7 ps at SS (the same ``mem_req_ready``
+       paths), hold +2.7 ps at FF, PHY paths met (hold at least +4.5
+       ps). Hold inside the partitions has little
        margin at FF (``front_end`` +3.6 ps alone)
    * - partition views against flat timing
-     - ``flat-compare`` fails at one pin: the ``front_end`` view of
-       ``u_front_end/scan_out`` is 5.2 ps optimistic for setup at SS, in
-       ``func`` and ``shift``, against 5 ps. Its slack is 285.9 ps flat.
-       Every other pin lies within -5.2 to +5.0 ps. The same view was
-       within 4.7 ps on the top of release 1.2, and the cause was not
-       looked into
+     - ``flat-compare`` passes with 0.3 ps to spare: ``u_bank3/free_valid``
+       is 4.7 ps optimistic at SS against 5 ps. The comparison depends on
+       the partitions' registers staying near the top's register mean,
+       which the trim stage sets for this layout
    * - top clocks
      - the clock report passes at SS and FF (rx_clk -20.6 to +21.4 ps at
        SS). The rx reset synchronizer and ``u_rx_fifo.u_rx_flush`` are
@@ -1243,5 +1254,5 @@ The figures below are those of the top of run P31.
    * - SPEF corners
      - one extraction serves SS, TT and FF
    * - top Liberty
-     - written from the final top of P31 and read by the hand-off check
+     - written from the final top of P32 and read by the hand-off check
        only; no design above the top has been timed with it

@@ -528,6 +528,17 @@ clock tree on. Area is the standard-cell area.
      -
      - not kept
      - ``release_1.3.rst``
+   * - P32
+     - every level from RTL, ``make signoff`` in an empty build folder, the trim stage swapping early partition taps' delay buffers to RVT (release 1.4)
+     - final GDS, sign-off at every level, own checks (22 of 22 pass, ``flat-compare`` among them)
+     - top +7.6 (sign-off +1.2, flat +0.7); ``front_end`` sign-off +2.9, ``bank_slice`` +12.8
+     - 0
+     - top +4.0 at FF (sign-off +4.0); ``front_end`` +3.6, ``bank_slice`` +2.7
+     - 0
+     - 0 router violations
+     -
+     - not kept
+     - ``release_1.4.rst``
    * - S32, S64
      - ``front_end`` synthesis at 32 and 64 entries, ``ext_queue`` of 16
      - synthesis
@@ -566,10 +577,10 @@ Pictures in this folder:
      - P3 (``bank_slice`` unchanged since P2), detailed placement
      - ``flow/image.py``
    * - ``lab_top_route.png``
-     - P31, final GDS
+     - P32, final GDS
      - ``flow/route_image.py`` (signal wiring by layer, M5 to M9 supply,
-       die, SRAM outlines with names; ``make RUN_NAME=P31
+       die, SRAM outlines with names; ``make RUN_NAME=P32
        build/LEVEL/reports/route.png``)
    * - ``bank_slice_route.png``, ``front_end_route.png``
-     - P26, final GDS (the partitions of release 1.3, the same databases in P30 and P31)
+     - P26, final GDS (the partitions of release 1.4, the same databases in P30, P31 and P32)
      - ``flow/route_image.py``

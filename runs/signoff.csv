@@ -37,7 +37,7 @@ lab_top,exceptions,8
 lab_top,hold_slack_ns,0.00399
 lab_top,max_delays_ns,1.111
 lab_top,period_ns,1.111
-lab_top,power_mw,243.292
+lab_top,power_mw,243.291
 lab_top,setup_slack_ns,0.001241
 lab_top,synth_cells,37958
 lab_top,timed_endpoints,43705

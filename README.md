@@ -12,28 +12,26 @@ clock, with 875 MHz PHY word clocks and a 100 MHz management clock, as a top
 level `lab_top` with two hardened partitions, `front_end` (once) and
 `bank_slice` (four times), 21 SRAM macros and two black-box PHY macros.
 
-![lab_top routed, run P31](runs/lab_top_route.png)
+![lab_top routed, run P32](runs/lab_top_route.png)
 
-`lab_top` routed in run P31, the last run of release 1.3, drawn from its
-final GDS: RX PHY west, `front_end` column, bank rows north and south of
-the spine band, reorder-buffer macros and TX PHY east. The routed
-partitions, the same databases in runs P26, P30 and P31, are drawn in
+`lab_top` routed in run P32, the run of release 1.4, drawn from its final
+GDS: RX PHY west, `front_end` column, bank rows north and south of the
+spine band, reorder-buffer macros and TX PHY east. The routed partitions,
+the same databases in runs P26, P30, P31 and P32, are drawn in
 runs/bank_slice_route.png and runs/front_end_route.png.
 
-**Not signed off, one own check missed.** Release 1.3
-(runs/release_1.3.rst) comes from two `make signoff` runs in one build
-folder. Run P30, on commit `8996062`, built every level from the RTL in an
-empty folder, and run P31, on commit `0a50984`, whose tap stage keeps every
-wire but its repeaters', redid the top from that stage on. Both gave
-SIGNOFF PASS at every level, and the top's clock report passed at SS and FF
-in both. In both, `flat-compare` failed on one pin: the `front_end` view
-of `u_front_end/scan_out` is 5.2 ps optimistic at SS against flat timing,
-with a tolerance of 5 ps. Every other own check of P31 passed (21 of 22).
-The miss stands in `signoff/pending`. The delivered databases are P31's.
-Release 1.2 (tag `v1.2`) was built by the flow at commit `c1594a5`, whose
-tap stage placed repeaters on the straight line from the trunk and
-removed delay buffers on an estimate, and release 1.1 (tag `v1.1`) by the
-flow at commit `862a90e`. Neither needs a script outside its commit.
+**Signed off.** Release 1.4 (runs/release_1.4.rst) comes from one
+`make signoff`, run P32, that built every level from the RTL in an empty
+build folder of a new clone and ran the sign-off command at every level
+and every own check. It gave SIGNOFF PASS at every level, and all 22 steps
+passed: the top's clock report at SS and FF, flat timing, and
+flat-compare, which release 1.3 missed by 0.2 ps. `signoff/pending` holds
+no row. The clone started on commit `e5b4bca` and was moved to `ab95cde`
+before any make read the changed files, so every stage ran on the content
+of `ab95cde`. The delivered databases are P32's. Release 1.3 (tag `v1.3`)
+was built by the flow at commit `0a50984`, release 1.2 (tag `v1.2`) at
+commit `c1594a5`, and release 1.1 (tag `v1.1`) at commit `862a90e`. None
+needs a script outside its commit.
 
 The top's core_clk trunk climbs in the plain channel between the bank
 columns, the tree stage delays registers that come out early under their
@@ -43,31 +41,32 @@ clock threshold swaps. Two stages follow the threshold swap. The first
 puts repeaters along the global route of clock hops that run around a
 partition (`flow/eco_tap.tcl`), and the second takes delay buffers out of
 late trunk taps, counted on the extracted delays at SS and FF, and swaps
-delay buffers of early partition taps to RVT (`flow/eco_trim.tcl`). The IR check feeds each bump's pad along every
-strap under it (doc/integration.rst, Bump positions).
+delay buffers of early partition taps to RVT (`flow/eco_trim.tcl`). The IR
+check feeds each bump's pad along every strap under it
+(doc/integration.rst, Bump positions).
 
 ## Targets and results
 
 Figures come from the sign-off command on the final layouts of release
-1.3, run P31, whose partitions equal those of P26, unless the row names
+1.4, run P32, whose partitions equal those of P26, unless the row names
 another run. Setup is at SS (0.63 V, 100 C)
 with 5% OCV, hold at FF, unless the row says otherwise.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, setup at SS | 900 MHz, WNS >= 0 | bank_slice +12.8 ps, front_end +2.9 ps, top +1.2 ps | P31 |
-| hold at FF | WNS >= 0 | bank_slice +2.7 ps, front_end +3.6 ps, top +4.0 ps | P31 |
-| flat setup and hold, both modes, extracted | met | FLAT PASS: func setup +5.3 ps at SS, hold +2.7 ps at FF; PHY paths met | P31 |
-| top clock, port registers about their mean | 55.6 ps (sign-off) | pass for core_clk, rx_clk and tx_clk at SS, TT and FF (core_clk 25.8 ps at SS) | P31 |
-| top clock, registers about their mean | 30 ps (clock report) | pass at SS and FF: rx_clk -20.6 to +21.4 ps at SS and -14.8 to +21.8 ps at FF, core_clk -25.8 to +18.0 ps and -19.7 to +14.6 ps, tx_clk -15.7 to +9.4 ps and -6.0 to +3.8 ps | P31 |
+| core clock, setup at SS | 900 MHz, WNS >= 0 | bank_slice +12.8 ps, front_end +2.9 ps, top +1.2 ps | P32 |
+| hold at FF | WNS >= 0 | bank_slice +2.7 ps, front_end +3.6 ps, top +4.0 ps | P32 |
+| flat setup and hold, both modes, extracted | met | FLAT PASS: func setup +0.7 ps at SS, hold +2.7 ps at FF; PHY paths met | P32 |
+| top clock, port registers about their mean | 55.6 ps (sign-off) | pass for core_clk, rx_clk and tx_clk at SS, TT and FF (core_clk 25.8 ps at SS) | P32 |
+| top clock, registers about their mean | 30 ps (clock report) | pass at SS and FF: rx_clk -20.6 to +21.4 ps at SS and -14.8 to +21.8 ps at FF, core_clk -25.8 to +18.0 ps and -19.7 to +14.6 ps, tx_clk -15.7 to +9.4 ps and -6.0 to +3.8 ps | P32 |
 | placed cells, all levels | about 107,000 | bank_slice 13,418 each, front_end 27,761 (clock, hold and fill aside: see doc/plan.rst) | P8 |
 | synthesized cells | bank_slice about 18,000, front_end about 22,000, top about 13,000 | 11,127, 22,615 | P13 |
 | utilization at floorplan | bank_slice 52%, front_end 54% | 51.9%, 53.8% | P3 |
-| SLVT share | at most 25% of cells | bank_slice 10.65%, front_end 13.50%, top 5.94%, whole block 9.67% of its 123,971 cells (`make slvt-share`, fillers and well taps aside) | P31 |
+| SLVT share | at most 25% of cells | bank_slice 10.65%, front_end 13.50%, top 5.94%, whole block 9.67% of its 123,971 cells (`make slvt-share`, fillers and well taps aside) | P32 |
 | sustained rate | 100% of PHY word cycles | 100.0% | `+test=workload` |
 | read latency, rx_fifo to tx_fifo | at most 16 core cycles | 16 (15 by the pipeline table; the bench counts the later edge when a tx edge maps to two) | `+test=workload` |
-| static IR drop per rail | 0.3% per partition, 1.7% at the top | bank_slice 0.271%, front_end 0.192%; top passes (1.399% on VSS, 0.969% on VDD, with the pads' feed points) | P31 |
-| die area | goals 10,780, 10,795 and 98,240 um2 | 10,777.5, 10,789.7 and 94,904 um2 | P31 |
+| static IR drop per rail | 0.3% per partition, 1.7% at the top | bank_slice 0.271%, front_end 0.192%; top passes (1.399% on VSS, 0.969% on VDD, with the pads' feed points) | P32 |
+| die area | goals 10,780, 10,795 and 98,240 um2 | 10,777.5, 10,789.7 and 94,904 um2 | P32 |
 | mutants caught, top bench | 26 of 30, 14 of 20 in control logic | 29 of 30, 20 of 20 | CI |
 
 ## RTL freeze
@@ -135,23 +134,23 @@ Verilator, Icarus Verilog, KLayout, Python 3, and rumur (Debian package, for
 
 | check | state |
 |---|---|
-| `signoff`, `bank_slice` (run P31 on the database of P26, release 1.3) | **SIGNOFF PASS**, 28 checks passed, 6 not applicable (setup +12.8 ps at SS, hold +2.7 ps at FF), as in P22 and P25; release bars on the same database in P30: SIGNOFF PASS, 29 passed |
-| `signoff`, `front_end` (run P31 on the database of P26, release 1.3) | **SIGNOFF PASS**, 28 checks passed, 6 not applicable (setup +2.9 ps at SS, hold +3.6 ps at FF), as in P22 and P25; release bars on the same database in P30: SIGNOFF PASS, 29 passed |
-| `signoff`, `lab_top` (run P31, release 1.3) | **SIGNOFF PASS**, 30 checks passed, 4 not applicable (setup +1.2 ps at SS, hold +4.0 ps at FF, port-register skew 25.8 ps, clock slew 38.2 ps, IR 1.399%); not run at the release bars. P30, whose tap stage routed every wire again: SIGNOFF PASS, setup +2.0 ps, hold +2.3 ps |
+| `signoff`, `bank_slice` (run P32, release 1.4) | **SIGNOFF PASS**, 28 checks passed, 6 not applicable (setup +12.8 ps at SS, hold +2.7 ps at FF), as in P22 and P25; release bars on P32's database: SIGNOFF PASS, 29 passed |
+| `signoff`, `front_end` (run P32, release 1.4) | **SIGNOFF PASS**, 28 checks passed, 6 not applicable (setup +2.9 ps at SS, hold +3.6 ps at FF), as in P22 and P25; release bars on P32's database: SIGNOFF PASS, 29 passed |
+| `signoff`, `lab_top` (run P32, release 1.4) | **SIGNOFF PASS**, 30 checks passed, 4 not applicable (setup +1.2 ps at SS, hold +4.0 ps at FF, port-register skew 25.8 ps, clock slew 38.2 ps, IR 1.399%); release bars on P32's database: SIGNOFF PASS, 31 passed |
 | `signoff` mutants, `lab_top` | pass on the RTL: 29 of 30 caught over all modules (at least 26) and 20 of 20 in control logic (at least 14). The survivor, the write clock of one write-buffer macro inverted, cannot change a port (integration notes, Known weaknesses). |
 | coverage | 100% of lines and branches at every level; in CI |
 | planted faults (`signoff/faults.toml`) | 9 of 9 caught; `tx_ready_margin` (`tx_ready` with two entries free) is caught only by `test=backpressure`, whose slower `tx_clk` fills `tx_fifo` to its last entry |
-| hand-off views (`make handoff-LEVEL`) | built and checked from the final databases of P31 at every level (whose top views come from `flow/views_top.tcl`, see doc/integration.rst, Top views) |
-| floorplan and scan settings (`make check-floorplan`) | P31: pass at every level (top 67,020 checks); fails on the bad database of `scripts/make_bad_floorplan.tcl` |
-| keep-outs and strap rule, routed top (`make check-routed`) | pass on the final top of P31 (67,585 checks), as on P27 and earlier tops; fails on the planted wire and cell of `scripts/make_bad_routed.tcl` |
-| clock report (`make clock-report-LEVEL`) | on the final databases, with the routed wires read back as SPEF: passes at SS and FF at every level in P31 (top rx_clk -20.6 to +21.4 ps at SS and -14.8 to +21.8 ps at FF; release 1.2 +73.1 ps at SS) |
-| four-state run after reset (`make xcheck-LEVEL`) | pass on the final netlists of P31 at every level (`CHECK_STAGE=6_final`; 795 core cycles and 7 register accesses, every handshake known); pass on the RTL; fails on a planted unknown |
-| scan shift through every chain (`make scan-shift-LEVEL`) | pass on the final netlists of P31 at every level (top: 9 chains, 9,867 shifts); fails on a cut chain |
+| hand-off views (`make handoff-LEVEL`) | built and checked from the final databases of P32 at every level (whose top views come from `flow/views_top.tcl`, see doc/integration.rst, Top views) |
+| floorplan and scan settings (`make check-floorplan`) | P32: pass at every level (top 67,020 checks); fails on the bad database of `scripts/make_bad_floorplan.tcl` |
+| keep-outs and strap rule, routed top (`make check-routed`) | pass on the final top of P32 (67,585 checks), as on P27 and earlier tops; fails on the planted wire and cell of `scripts/make_bad_routed.tcl` |
+| clock report (`make clock-report-LEVEL`) | on the final databases, with the routed wires read back as SPEF: passes at SS and FF at every level in P32 (top rx_clk -20.6 to +21.4 ps at SS and -14.8 to +21.8 ps at FF, partition registers -1.4 to +1.4 ps about the core_clk mean at SS; release 1.2 rx_clk +73.1 ps at SS) |
+| four-state run after reset (`make xcheck-LEVEL`) | pass on the final netlists of P32 at every level (`CHECK_STAGE=6_final`; 795 core cycles and 7 register accesses, every handshake known); pass on the RTL; fails on a planted unknown |
+| scan shift through every chain (`make scan-shift-LEVEL`) | pass on the final netlists of P32 at every level (top: 9 chains, 9,867 shifts); fails on a cut chain |
 | bump feed points (`make power-sources`) | every bump lands on an M9 strap of its rail, three of each rail over each PHY, and each pad feeds every strap of its rail under it at points 2 um apart; the committed file comes from the grid of run P19 (the same grid as P10); fails on a grid with a strap removed |
-| flat timing (`make flat-timing`) | FLAT PASS on P31: func setup +5.3 ps at SS, hold +2.7 ps at FF, PHY paths met (setup at least +166.0 ps, hold at least +4.5 ps), nothing unannotated (P25: setup +16.6 ps, hold +0.6 ps); fails on a partition without parasitics |
-| flat against the partitions' views (`make flat-compare`) | **COMPARE FAIL** on P31 and P30: of 2,103 partition pins, `u_front_end/scan_out` is 5.2 ps optimistic at SS (func and shift) against 5 ps; the others lie within -5.2 to +5.0 ps (P27: COMPARE PASS, -4.7 to +4.8 ps at SS). In `signoff/pending`. `make flat-compare-bad` (bank outputs 40% faster) is caught on the views of P24 (612 pins optimistic at SS, up to 186.7 ps); not run on release 1.3 |
+| flat timing (`make flat-timing`) | FLAT PASS on P32: func setup +0.7 ps at SS, hold +2.7 ps at FF, PHY paths met (setup at least +166.0 ps, hold at least +4.5 ps), nothing unannotated (P25: setup +16.6 ps, hold +0.6 ps); fails on a partition without parasitics |
+| flat against the partitions' views (`make flat-compare`) | COMPARE PASS on P32: the 2,103 partition pins lie within -4.7 to +4.8 ps at SS and -3.5 to +5.0 ps at FF, none optimistic by more than 5 ps (`u_front_end/scan_out` -0.6 ps; P30 and P31: COMPARE FAIL, 5.2 ps at that pin). `make flat-compare-bad` (bank outputs 40% faster) is caught on the views and top of P32: COMPARE FAIL with 612 pins optimistic at SS, the 580 bank outputs of func by 134.7 to 187.4 ps |
 | first edge of a side's reset (`make first-edge`) | pass on the RTL in all six cases (`rx_fifo` write and read, `tx_fifo` write and read, `reg_port` request, `csr_block` access); `make first-edge-bad` fails in all six; in CI |
-| SLVT share (`make slvt-share`) | pass on P31: bank_slice 10.65%, front_end 13.50%, top 5.94%, block 9.67%; `make slvt-share-bad` fails (bank_slice 55.56%, block 27.93%) in CI |
+| SLVT share (`make slvt-share`) | pass on P32: bank_slice 10.65%, front_end 13.50%, top 5.94%, block 9.67%; `make slvt-share-bad` fails (bank_slice 55.56%, block 27.93%) in CI |
 | Murphi models (`make model`) | no error, liveness proved, 87 s |
 
 Known weaknesses: the latency figure of 16 uses the bench's rule of counting
@@ -160,8 +159,11 @@ gives 15. The SRAM and two-port macro views are typical only, so every
 figure on a path through them is an estimate. The bench runs take about 60 s
 together, over the 40 s that the sign-off command advises for its gate-level
 and mutant runs. The top's mutant draw leaves one survivor, which cannot
-change a port (integration notes, Known weaknesses). The top's setup margin is small (+1.2 ps at SS in P31, +19.4 ps in
-release 1.1). The closest paths run from the `mem_req_ready` input, with
-its 500 ps external budget, to the request queue of `u_mem_slice`. The
-flat-compare tolerance of 5 ps is missed by 0.2 ps at one pin
-(`u_front_end/scan_out`, P30 and P31), whose cause was not looked into.
+change a port (integration notes, Known weaknesses). The top's setup margin is small (+1.2 ps at SS in P32, +19.4 ps in
+release 1.1, and +0.7 ps in flat timing). The closest paths run from the
+`mem_req_ready` input, with its 500 ps external budget, to the request
+queue of `u_mem_slice`. The flow's report gives +7.6 ps on them: it times
+SS and FF in one session, where the port budgets are set against the
+register nearest the mean at both corners, while the sign-off command
+takes the register nearest the mean at SS, whose arrival is 6.4 ps later
+(runs/release_1.4.rst).
