@@ -166,4 +166,7 @@ queue of `u_mem_slice`. The flow's report gives +7.6 ps on them: it times
 SS and FF in one session, where the port budgets are set against the
 register nearest the mean at both corners, while the sign-off command
 takes the register nearest the mean at SS, whose arrival is 6.4 ps later
-(runs/release_1.4.rst).
+(runs/release_1.4.rst). `flat-compare` passes with 0.3 ps to spare
+(`u_bank3/free_valid`, 4.7 ps optimistic at SS against 5 ps), and its
+result depends on the trim stage keeping the partitions' registers near
+the top's register mean.
