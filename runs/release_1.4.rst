@@ -289,7 +289,7 @@ by side.
 Not run in this release
 -----------------------
 
-Hand CI (a clean clone, an empty HOME, ``.ci/run``) ran on ``ab95cde``:
-22 passed, 0 failed in 41 minutes. The commit that records this release
-changes documents, records, ``runs/signoff.csv`` and ``signoff/pending``
-only, and hand CI was not run on it.
+Hand CI (a clean clone, an empty HOME, ``.ci/run``) ran on ``ab95cde``
+(22 passed, 0 failed, 41 minutes) and on ``577429d``, the commit that
+records this release (22 passed, 0 failed, 26 minutes). The commits after
+it change documents and records only, and hand CI was not run on them.
