@@ -1,4 +1,4 @@
-# planted in a copy of the top's own units, each must fail the top-level bench
+# planted in a copy of the RTL, each must fail the top-level bench
 
 [[fault]]
 patch = "tests/faults/rob_return_bypass.patch"
@@ -35,3 +35,12 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/flush_foreign_no_clear.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hazard_watch_removed.patch"
+fails = "bench:run/test=hazards"
+
+# the catching run passes at 32 entries without the fault, which this check does not run
+[[fault]]
+patch = "tests/faults/hazard_watch_removed_32.patch"
+fails = "bench:run/test=hazards"

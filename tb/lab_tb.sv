@@ -108,6 +108,10 @@ module lab_tb;
   localparam logic [7:0] REG_RSP_DISCARDS = 8'h10;
   localparam logic [7:0] REG_MEM_ERRORS = 8'h14;
 
+  // storage in front of dispatch: rx_fifo words and command queue entries
+  localparam int RX_FIFO_WORDS = 16;
+  localparam int CMD_QUEUE_ENTRIES = 8;
+
   string  test_name = "workload";
   real    core_period_ns = 1.111;
   real    rx_period_ns = 1.142;
@@ -1043,6 +1047,40 @@ module lab_tb;
     drain();
   endtask
 
+  // a read that waits for a held partial write holds every later command, on-die ones too, so only the
+  // words that rx_fifo and the command queue can hold are taken behind it
+  task automatic case_wait_holds_later();
+    int seq;
+    int taken;
+
+    for (int row = 0; row < 4; row++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        void'(full(ondie(bank, 300 + row)));
+      end
+    end
+    hold_external(160, 1'b1);
+    void'(write_with(external(170), 16'h0ff0));
+    seq = read(external(170));
+    for (int i = 0; i < 64; i++) begin
+      void'(read(ondie(i % 4, 300 + i / 16)));
+    end
+    wait_dispatch(20);
+    expect_unanswered(seq, "read after a held partial write");
+    taken = 0;
+    for (int later = seq + 1; later < next_seq; later++) begin
+      if (commands[later].rx_edge_ps >= 0) begin
+        taken++;
+      end
+    end
+    $display("behind a read that waits: %0d of %0d later words taken", taken, next_seq - seq - 1);
+    if (taken > RX_FIFO_WORDS + CMD_QUEUE_ENTRIES) begin
+      fail($sformatf("%0d words taken behind a read that waits for a held partial write, at most %0d fit",
+                     taken, RX_FIFO_WORDS + CMD_QUEUE_ENTRIES));
+    end
+    dram_ready_pct = 100;
+    drain();
+  endtask
+
   // the held write's slot must keep its data while on-die writes take and free other entries
   task automatic case_ext_early_free();
     int taken;
@@ -1093,6 +1131,7 @@ module lab_tb;
 
   task automatic test_hazards();
     case_bypass_write_read();
+    case_wait_holds_later();
     case_ext_early_free();
     case_free_same_edge();
     case_held_write_entry();
