@@ -139,7 +139,7 @@ Verilator, Icarus Verilog, KLayout, Python 3, and rumur (Debian package, for
 | `signoff`, `lab_top` (run P32, release 1.4) | **SIGNOFF PASS**, 30 checks passed, 4 not applicable (setup +1.2 ps at SS, hold +4.0 ps at FF, port-register skew 25.8 ps, clock slew 38.2 ps, IR 1.399%); release bars on P32's database: SIGNOFF PASS, 31 passed |
 | `signoff` mutants, `lab_top` | pass on the RTL: 29 of 30 caught over all modules (at least 26) and 20 of 20 in control logic (at least 14). The survivor, the write clock of one write-buffer macro inverted, cannot change a port (integration notes, Known weaknesses). |
 | coverage | 100% of lines and branches at every level; in CI |
-| planted faults (`signoff/faults.toml`) | 9 of 9 caught; `tx_ready_margin` (`tx_ready` with two entries free) is caught only by `test=backpressure`, whose slower `tx_clk` fills `tx_fifo` to its last entry |
+| planted faults (`signoff/faults.toml`) | 11 of 11 caught; `tx_ready_margin` (`tx_ready` with two entries free) is caught only by `test=backpressure`, whose slower `tx_clk` fills `tx_fifo` to its last entry; `hazard_watch_removed` and `hazard_watch_removed_32` (`watch_busy` of the hazard table left undriven, at 64 and at 32 entries) only by `test=hazards`, where a read waiting on a held partial write must hold every later command |
 | hand-off views (`make handoff-LEVEL`) | built and checked from the final databases of P32 at every level (whose top views come from `flow/views_top.tcl`, see doc/integration.rst, Top views) |
 | floorplan and scan settings (`make check-floorplan`) | P32: pass at every level (top 67,020 checks); fails on the bad database of `scripts/make_bad_floorplan.tcl` |
 | keep-outs and strap rule, routed top (`make check-routed`) | pass on the final top of P32 (67,585 checks), as on P27 and earlier tops; fails on the planted wire and cell of `scripts/make_bad_routed.tcl` |
@@ -159,7 +159,10 @@ gives 15. The SRAM and two-port macro views are typical only, so every
 figure on a path through them is an estimate. The bench runs take about 60 s
 together, over the 40 s that the sign-off command advises for its gate-level
 and mutant runs. The top's mutant draw leaves one survivor, which cannot
-change a port (integration notes, Known weaknesses). The top's setup margin is small (+1.2 ps at SS in P32, +19.4 ps in
+change a port (integration notes, Known weaknesses). The planted fault
+`hazard_watch_removed_32` is judged against the hazards run at the
+committed 64 entries. That this run passes at 32 entries without the fault
+was shown outside CI, on the Verilator bench. The top's setup margin is small (+1.2 ps at SS in P32, +19.4 ps in
 release 1.1, and +0.7 ps in flat timing). The closest paths run from the
 `mem_req_ready` input, with its 500 ps external budget, to the request
 queue of `u_mem_slice`. The flow's report gives +7.6 ps on them: it times
