@@ -539,6 +539,17 @@ clock tree on. Area is the standard-cell area.
      -
      - not kept
      - ``release_1.4.rst``
+   * - P33
+     - every level from RTL, ``make signoff`` in an empty build folder at ``9f7a158`` (bench case for a read that waits behind a held partial write)
+     - final GDS, sign-off at every level (29, 29 and 31 passed), own checks (22 of 22 pass)
+     - top sign-off +1.2; ``front_end`` +2.9, ``bank_slice`` +12.8, as P32
+     - 0
+     - top +4.0 at FF (sign-off); ``front_end`` +3.6, ``bank_slice`` +2.7
+     - 0
+     - 0 router violations
+     -
+     - not kept
+     -
    * - S32, S64
      - ``front_end`` synthesis at 32 and 64 entries, ``ext_queue`` of 16
      - synthesis

@@ -28,7 +28,13 @@ passed: the top's clock report at SS and FF, flat timing, and
 flat-compare, which release 1.3 missed by 0.2 ps. `signoff/pending` holds
 no row. The clone started on commit `e5b4bca` and was moved to `ab95cde`
 before any make read the changed files, so every stage ran on the content
-of `ab95cde`. The delivered databases are P32's. Release 1.3 (tag `v1.3`)
+of `ab95cde`. The delivered databases are P32's. Run P33 repeated
+`make signoff` from an empty build folder at commit `9f7a158`, which adds a
+bench case and two planted faults and changes no flow input. It gave
+SIGNOFF PASS at every level (29, 29 and 31 checks passed with the sign-off
+command at version 1.6d), with the slack and power of P32 at every level
+and the gate-level runs of the new case among the checks. All 22 steps
+passed, flat timing (setup +0.7 ps) and flat-compare among them. Release 1.3 (tag `v1.3`)
 was built by the flow at commit `0a50984`, release 1.2 (tag `v1.2`) at
 commit `c1594a5`, and release 1.1 (tag `v1.1`) at commit `862a90e`. None
 needs a script outside its commit.
